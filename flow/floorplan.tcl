@@ -173,14 +173,18 @@ if {[llength $track_rams] != 2} {
   error "expected 2 fakeregfile_128x64, found [llength $track_rams]"
 }
 lassign [macro_size [lindex $track_rams 0]] ram_width ram_height
+# The two macros stand one row-rounded pair of halos apart, so that no rows lie between them: a
+# strip of rows there would be a channel that the grid generator repairs with narrow M8 pieces,
+# whose vias break the M7 enclosure rule.
 set east_channel 16.0
-set track_gap 4.0
+set track_gap 2.0
 set x [expr {$core_right - $east_channel - $ram_width}]
 set middle [expr {($core_bottom + $core_top) / 2.0}]
+set track_pitch [expr {ceil(($ram_height + $track_gap) / $row_height) * $row_height}]
+set track_bottom [snap_to_rows [expr {$middle - $ram_height - $track_gap / 2.0}] $row_height $core_bottom]
 foreach ram $track_rams {
   set index [lsearch $track_rams $ram]
-  set y [expr {$middle - $ram_height - $track_gap / 2.0 + $index * ($ram_height + $track_gap)}]
-  set y [snap_to_rows $y $row_height $core_bottom]
+  set y [expr {$track_bottom + $index * $track_pitch}]
   place_macro -macro_name [$ram getName] -location [list $x $y] -orientation R0
 }
 
