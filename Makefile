@@ -144,6 +144,8 @@ ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
 
 include $(PROJECT_DIR)/flow/checks.mk
+include $(PROJECT_DIR)/flow/views.mk
+include $(PROJECT_DIR)/eco/eco.mk
 
 clean:
 	rm -rf $(BUILD_DIR)

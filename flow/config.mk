@@ -74,6 +74,7 @@ export MAX_ROUTING_LAYER = M7
 # Routed wires came out slower than the global route's estimate: one scan_en net read 302 ps at its
 # far loads there and 357 ps routed, against the 320 ps limit. Repair leaves a fifth of it spare.
 export SLEW_MARGIN = 20
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

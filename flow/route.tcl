@@ -1,0 +1,12 @@
+# second slew repair on global-route parasitics
+# Detailed routing made some nets slower than their global-route estimate: one net of 71 loads
+# read 321 ps of slew at the fast corner once routed, against the 320 ps limit, after the stage's
+# own repair at a 20% margin. The estimate is therefore repaired once more at 40% before the
+# detailed route.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 40 -cap_margin 20
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
