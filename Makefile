@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FILL_CELLS='$(FILL_CELLS)'
 RESULTS := $(BUILD_DIR)/results/asap7/$(DESIGN)/base
 
-.PHONY: synth floorplan place cts grt route final signoff ci-place ci clean
+.PHONY: synth floorplan place cts grt route final signoff picture ci-place ci clean
 
 # Stages are redone when the content of their inputs changes, not their dates. Each stage keeps a
 # hash of its inputs, which is rewritten only when it differs, and its stamp follows that hash; a
@@ -136,6 +136,11 @@ signoff: final
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def --netlist $(BUILD_DIR)/synth.v \
 	  --config flow/config.mk || status=1; \
 	exit $$status
+
+# picture of the routed layout, drawn by KLayout's Python module
+PICTURE ?= runs/routed.png
+picture:
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/final.gds $(PICTURE)
 
 ci-place:
 	scripts/ci_flow.sh

@@ -58,15 +58,16 @@ Hand-off views
 ==============
 
 The hand-off views are those of the ECO database: GDS, LEF abstract, Liberty timing model,
-netlist, SPEF and SDC. The macros' Liberty is typical only, so the timing model's figures on the
-macro paths are estimates. The SDC gives the clocks, the port delays and the crossing exceptions
-with their reasons.
+netlist, SPEF and SDC. ``make views`` writes them from a routed database, and the hand-off views
+reference gives each view, how it is made and what it leaves out. The macros' Liberty is typical
+only, so the timing model's figures on the macro paths are estimates. The SDC gives the clocks,
+the port delays and the crossing exceptions.
 
 Power
 =====
 
-The block's ``VDD`` and ``VSS`` pins are its M8 and M9 mesh stripes (1.6 um wide, one pair every
-21.6 um), and the chip grid connects there. No signal routes above M7. The block holds its
+The block's ``VDD`` and ``VSS`` pins are its M8 and M9 mesh stripes (1.6 um wide, one of each
+rail every 10.8 um), and the chip grid connects there. No signal routes above M7. The block holds its
 static IR drop to 2.5% of the supply on each rail, which is its share of the chip's budget, so
 the drop of the chip's own grid must be budgeted on top of it.
 

@@ -526,19 +526,23 @@ Power grid
 ==========
 
 The rails on M1 and M2 (0.018 um wide, on the row boundaries) are lifted by M5 straps (0.12 um
-wide, one pair every 10.8 um) straight to the mesh on M8 and M9 (1.6 um wide, one pair every
-21.6 um). The block's supply pins (``VDD`` and ``VSS``) are on the M8 and M9 mesh. M6 and M7 carry
-no supply and are left to signals and the stub bus. Each macro has its own M5 straps, one pair
-every 2.4 um across its M4 supply stripes, tied to the M8 mesh above. The platform gives M8 and
-M9 no resistance, which stops the grid analysis, so the flow sets them from the extraction
-rules.
+wide, one of each rail every 5.4 um, the two rails interleaved) straight to the mesh on M8 and M9
+(1.6 um wide, one of each rail every 10.8 um, interleaved). The block's supply pins (``VDD`` and
+``VSS``) are on the M8 and M9 mesh. M6 and M7 carry no supply and are left to signals and the stub
+bus. Each macro has its own M5 straps, one of each rail every 1.2 um across its M4 supply stripes,
+tied to the M8 mesh above. The M5-to-M8 via stacks have at most six rows of cuts, so that their M6
+landing pad stays within the 0.64 um that M6 allows across its direction. The two track-store
+macros stand one pair of 1 um halos apart, so that no row, and no strip of grid, lies between
+them. The platform gives M8 and M9 no resistance, which stops the grid analysis, so the flow sets
+them from the extraction rules.
 
 Static IR drop is held to 2.5% of the supply on each rail, 17.5 mV at the 0.7 V typical corner,
 for the drop on ``VDD`` and the rise on ``VSS`` each. The macros are counted at 4 mW for each
 ``fakeregfile_64x64`` and 6 mW for each ``fakeregfile_128x64``, 36 mW together, which is 51 mA at
-0.7 V. The logic's power comes from the sustained workload of the testbench, and the total power
-and the drop on each rail are to be measured at sign-off and entered here. The 2.5% is the block's
-share of the chip's drop, and the chip's own grid adds its drop to it.
+0.7 V. The logic's power comes from the sustained workload of the testbench. Sign-off measured
+93.6 mW in all, of which it gives 71.6 mW to the macros from their typical Liberty, and a drop of
+1.67% (11.7 mV) on each rail (estimates, whole sign-off of commit ee6f1ad). The 2.5% is the
+block's share of the chip's drop, and the chip's own grid adds its drop to it.
 
 Design for test
 ===============
@@ -753,6 +757,27 @@ east      ``trk_`` 130, AHB 82, ``hclk``, ``hresetn``                    214
 The 513 ``stub_out_`` pins lie over the west third. At every second track of M5 and M7 that
 51.5 um stretch of the edge has about 930 places, so they fit with room for the fitter pins to
 start east of them. The 372 fitter pins need about 20 um of the north edge at the same density.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 6aa2e53, the last change to ``rtl/`` and ``macros/``, with
+``WINDOW_DEPTH`` at 28. Sign-off reads the frozen design as follows (whole sign-off of commit
+ee6f1ad):
+
+==============================  ==========================================
+figure                          frozen value
+==============================  ==========================================
+cells after synthesis           50,375
+registers                       11,359
+die                             154.448 x 118.802 um, 18,349 um2
+core                            149.202 x 114.480 um, 17,081 um2
+utilization at the floorplan    52%, sized from the synthesized netlist
+==============================  ==========================================
+
+The outline, the pins and the macros' places are kept from here on, and the kit ECO works on
+this outline. A later change to the RTL needs a reason from a report, a review finding or a
+failing test, and is made as an ECO.
 
 Kit ECO
 =======

@@ -8,5 +8,14 @@ global_route -start_incremental
 repair_design -slew_margin 40 -cap_margin 20
 detailed_placement
 global_route -end_incremental
+
+# timing again after the new buffers
+# The slew repair of ad0c0aa moved cells up to 24.6 um and left a register-file data input 18 ps
+# short of its 50 ps hold at FF, so setup and hold are repaired once more with the stage's margins.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -16,8 +16,18 @@ block, depth 28               placed       +145        0        -12.6         0 
 block, depth 28, tree run 3   global rt.   +90         -7 *     +12.2         1,655     not run    8,831        clock trees and first global route
 block, depth 28, tree run 4   global rt.   +91         -4 *     +14.4         0         not run    8,774        clock trees and first global route
 block, depth 28, routed       final        +95.7       0        -6.3 (shift)  0         52 (2)     8,783        first whole sign-off
+grid trial on that layout     final        -           -        -             -         not run    -            power grid
+block, ee6f1ad, clean clone   final        +39.6       0        +10.5         0         0          8,781        whole sign-off, clean checkout
+block, ad0c0aa, clean clone   final        +36.0       0        -18.2 (RAM)   0         0          8,879        whole sign-off, clean checkout
 ============================  ===========  ==========  =======  ============  ========  =========  ===========  ==============================
 
 The routed row's figures are the whole sign-off's with extracted parasitics; its DRC count is the
 deck's markers in two rules on 39 of 192 windows. Rows marked * count only ``scan_en`` to the ``hclk`` clock gates, a path that sign-off does not time
 because ``scan_en`` is a constant in both modes. Area after the tree includes the hold buffers.
+
+The grid trial replaced only the power grid of the first routed layout and ran the drop check:
+VDD fell from 4.96% to 1.77%, VSS from 3.26% to 1.15%. The clean-clone row is ``make signoff``
+on a fresh clone of ee6f1ad; its only miss was a slew of 324 ps at six pins of one net at FF.
+The ad0c0aa row adds a second slew repair after global route; its only miss is one register-file
+data input 18.2 ps short of its hold at FF.
+

@@ -73,7 +73,8 @@ def read_def(path):
     nets = {}
     for statement in statements(text, "NETS"):
         name = statement.split()[1]
-        nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+        connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", connections)
     regions = {}
     for statement in statements(text, "REGIONS"):
         name = statement.split()[1]

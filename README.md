@@ -7,72 +7,77 @@ each road, removes duplicate tracks against a window of the 28 latest accepted t
 the survivors east. A 512-bit stub bus crosses the block in exactly two register stages. The block
 is hardened flat in ASAP7 at 801.6 MHz with eight kit register-file macros.
 
-<img src="runs/placed_depth28.png" width="420" alt="placed layout: layer store in two columns in the west third, stub bands along the south and north edges of it, track store in the east">
+<img src="runs/routed.png" width="480" alt="routed layout, M2 to M7: the layer store in two columns in the west third with the stub bus over it, the logic in the middle and the track store in the east">
 
-The picture is the first placed run at depth 28: the layer store in two columns of three with
-their pins facing the central channel, the stub pipeline's stage 1 (south) and stage 2 (north)
-bands in orange, and the track store in the east with its pins facing west.
+The picture shows the routed block of commit ad0c0aa on M2 to M7 (drawn by
+`scripts/layout_picture.py`, `make picture`): the layer store in two columns of three in the west
+third, under the stub bus on M5 (red) and M7 (yellow), and the track store in the east with its
+pins facing west. The supply mesh on M8 and M9 is left out of the picture.
 
 ## Targets and results
 
-The design is **not signed off**. The first whole `signoff run signoff/cessnock_rrd.toml` on the
-routed, filled GDS built from commit a9f1411 (the first routed run at depth 28) gave SIGNOFF FAIL: 24
-checks pass, and ir, drc, slack (one shift-mode hold path), electrical (scan-enable slew) and
-record fail. Every miss stands in `signoff/pending` with its figure and cause. SRAM timing and
-power rest on the kit's typical-only Liberty, so every figure through an SRAM is an estimate.
+The design is **not signed off**. `make signoff` on a fresh clone of commit ad0c0aa rebuilt the
+block from synthesis to the filled GDS and ran the whole `signoff run signoff/cessnock_rrd.toml`:
+SIGNOFF FAIL, with 26 checks passed and one failed. The one miss is a hold path at FF into a
+register-file data input, 18.2 ps short of its 50 ps hold. It stands in `signoff/pending` with its
+cause, and the flow's fix for it has not yet run in a layout. The figures of that run are in
+`runs/signoff.csv` and the record in `runs/clean_signoff.rst`.
+
+The RTL is frozen at commit 6aa2e53 (`WINDOW_DEPTH` 28). SRAM timing and power rest on the kit's
+typical-only Liberty, so every figure through an SRAM is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk | 801.6 MHz (1247.5 ps), setup at SS with OCV | worst setup slack +95.7 ps (func and shift, every corner) | whole sign-off, first routed run |
-| hold | SS and FF | -6.3 ps, one shift-mode path (rst_n into its synchronizer); func hold met | whole sign-off, first routed run |
-| throughput | one candidate per clk cycle | 1.0 candidates per cycle at `fit_in_` | bench, test=sustained |
-| cells | about 50,000 | 50,375 after synthesis | whole sign-off, first routed run |
-| window depth | 16 to 48, planned 32 | 28 (nearest 50,000 cells; loop closes at 48 too) | remover loop at depths 32 and 48 |
-| remover loop with the kit update | closes at SS | +263 ps at depth 32, +167 ps at depth 48, placed | remover loop at depths 32 and 48 |
-| outline | 1.3 : 1 at 52% starting utilization | 154.45 x 118.80 um (18,349 um2), 52.2% at floorplan | first placed run at depth 28 |
-| SLVT | at most 32% of cells | 6.8% after the clock tree | clock trees and first global route |
-| routing layers | M1-M7 signal, M8-M9 power | routed on M2-M7, no router violation, no open or short | whole sign-off, first routed run |
-| static IR drop | 2.5% per rail | VDD 4.96%, VSS 3.26% (93.4 mW, estimate) | whole sign-off, first routed run |
-| DRC | no class beyond a stock block's | 52 markers in two grid-via rules | whole sign-off, first routed run |
-| LVS | clean | pass | whole sign-off, first routed run |
-| stub latency | exactly two cycles | two flops on all 513 bits; two cycles in every bench run | own check, bench test=stub |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses listed | whole sign-off, first routed run |
+| clk | 801.6 MHz (1247.5 ps), setup at SS with OCV | worst setup slack +36.0 ps (func, SS); every corner and mode met | sign-off of ad0c0aa |
+| hold | met at SS and FF | +28.2 ps at SS; -18.2 ps at FF on one register-file data input, every other endpoint met | sign-off of ad0c0aa |
+| throughput | one candidate per clk cycle | 1.0 candidates per cycle at `fit_in_` | sign-off of ad0c0aa (bench, test=sustained) |
+| cells | about 50,000 | 50,375 after synthesis (sign-off's count), 58,837 placed with tree, hold and repair buffers | sign-off of ad0c0aa |
+| window depth | 16 to 48, planned 32 | 28 (nearest 50,000 cells; the loop closes at 48 too) | remover loop at depths 32 and 48 |
+| outline | 1.3 : 1 at 52% starting utilization | 154.448 x 118.802 um (die_area_um2 18,349), core 17,081 um2, 52.2% at the floorplan | sign-off of ad0c0aa, `check_floorplan.py` |
+| SLVT | at most 32% of cells | 6.6% of 58,837 cells | `check_floorplan.py` on the final DEF of ad0c0aa |
+| routing layers | M1-M7 signal, M8-M9 power | signals on M2-M7, supply mesh and pins on M8-M9, no router violation | sign-off of ad0c0aa |
+| static IR drop | 2.5% per rail | 1.67% (11.7 mV) on each rail at 93.6 mW (estimate) | sign-off of ad0c0aa |
+| slew, capacitance | Liberty and SDC limits | met at every corner | sign-off of ad0c0aa |
+| DRC | no class beyond a stock block's | none | sign-off of ad0c0aa (39 of 192 windows) |
+| LVS | clean | pass | sign-off of ad0c0aa |
+| stub latency | exactly two cycles | two flops on all 513 bits; two cycles in every bench run | `check_targets.py`, bench test=stub |
+| scan | 16 chains, flushed | 15 chains of 739-740 on `clk`, one of 262 on `hclk`, all shift | `scan_shift.py` on the final database of ad0c0aa |
+| mutants, coverage | every mutant caught; 90% lines and branches | 29 of 30 and 20 of 20; 100% and 100% | sign-off of ad0c0aa |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, one hold miss listed | sign-off of ad0c0aa |
+| kit ECO | every limit on the new extraction | not signed off; a trial run is recorded | `runs/eco_trial.rst` |
 
-What is closed: the specification, the RTL at full size, the reference model, the bench (ten
-runs, mutants and coverage), the constraints for both modes, and the flow to a routed GDS with
-scan, both clock trees and a filled layout; equivalence, gate simulation, crossings, timing
-setup, clocks, LVS, routing and placement pass. What is open: the power grid (IR drop and its
-via DRC), the scan-enable slew and one shift hold path, the run record, RTL freeze, the
-hand-off views and the kit ECO.
+Flat timing across a hierarchy does not apply, because the block is one flat level.
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off of this project: only SIGNOFF
 PASS counts), OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), OpenROAD, Yosys with
-read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3.
+read_slang, Verilator 5, Icarus Verilog, KLayout with its Python module (`PYTHON_EXE`) and
+Python 3.
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the reset X-check, the flow to placement with `signoff run --early`, the floorplan and scan check, and the scan shift simulation; prints `N passed, N failed` |
-| `make place`, `make cts`, `make route`, `make final` | the flow by stage, each saving its database under `build/cessnock_rrd` |
-| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run` and the project's own checks |
-| `make scan-shift`, `make reset-xcheck` | the project's own scan shift simulation and four-state reset simulation |
+| `make place`, `make cts`, `make route`, `make final` | the flow by stage, each saving its database under `build/cessnock_rrd`; a stage is redone only when the content of its inputs changed |
+| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`) |
+| `make views`, `make check-views` | the hand-off views of a routed database (GDS, LEF, netlists, SPEF, Liberty per corner, SDC) and their check |
+| `make eco`, `make eco-signoff` | the kit-update ECO on the frozen routed database, and its sign-off with `signoff/cessnock_rrd_eco.toml` |
+| `make scan-shift`, `make reset-xcheck`, `make check-targets` | the project's own scan shift simulation, four-state reset simulation, and cell count and stub latency check |
+| `make picture` | the layout picture from the final GDS |
 | `make -C flow/remover_study DEPTH=32` | the placed study of the remover loop at one depth |
-
-Flat timing across a hierarchy does not apply, because the block is one flat level.
 
 ## Contents
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, hand-off views |
 | `rtl/`, `macros/` | the RTL, and simulation models of the register-file macros with the pins of their LEF |
 | `model/`, `tests/cases/` | the reference model, and the cases it generates for the bench |
 | `tb/` | the self-checking top-level testbench |
-| `constraints/`, `flow/` | SDC for the func and shift modes; the flow's settings and hook scripts |
-| `eco/` | the kit update's derivation |
-| `scripts/` | CI and the project's own checks |
-| `signoff/` | the locked limits and the sign-off configuration |
-| `runs/` | the run table and a record of each run that decided something |
+| `constraints/`, `flow/` | SDC for the func and shift modes; the flow's settings, hook scripts and view scripts |
+| `eco/` | the kit update's derivation and the ECO scripts |
+| `scripts/` | CI, the project's own checks and the layout picture |
+| `signoff/` | the locked limits, the sign-off configurations of the frozen design and of the ECO, and the open items |
+| `runs/` | the run table, `signoff.csv`, and a record of each run that decided something |
