@@ -125,7 +125,8 @@ final: route $(BUILD_DIR)/final.stamp
 	cp $(RESULTS)/6_final.def $(BUILD_DIR)/final.def
 
 # sign-off and the project's own checks all run, and any failure fails the target
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# The frozen design, then the kit ECO on its routed database, each with its sign-off and own checks.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
@@ -135,6 +136,8 @@ signoff: final
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def --netlist $(BUILD_DIR)/synth.v \
 	  --config flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # picture of the routed layout, drawn by KLayout's Python module

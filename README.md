@@ -61,7 +61,7 @@ Python 3.
 |---|---|
 | `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the reset X-check, the flow to placement with `signoff run --early`, the floorplan and scan check, and the scan shift simulation; prints `N passed, N failed` |
 | `make place`, `make cts`, `make route`, `make final` | the flow by stage, each saving its database under `build/cessnock_rrd`; a stage is redone only when the content of its inputs changed |
-| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`) |
+| `make signoff` | the whole flow from a clean checkout to GDS, `signoff run` and the project's own checks, then the kit ECO on the routed database with its sign-off and checks (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`) |
 | `make views`, `make check-views` | the hand-off views of a routed database (GDS, LEF, netlists, SPEF, Liberty per corner, SDC) and their check |
 | `make eco`, `make eco-signoff` | the kit-update ECO on the frozen routed database, and its sign-off with `signoff/cessnock_rrd_eco.toml` |
 | `make scan-shift`, `make reset-xcheck`, `make check-targets` | the project's own scan shift simulation, four-state reset simulation, and cell count and stub latency check |
