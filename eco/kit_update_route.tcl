@@ -40,6 +40,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# database of the flow's final steps
+# Extraction drops the router's patch wires, so the database is written before it.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
 # routed timing on the new extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
@@ -58,6 +62,5 @@ report_corners "routed, new extraction, scan_en low"
 report_checks -path_delay max -scenes slow -digits 1
 unset_case_analysis [get_ports scan_en]
 
-# inputs of the flow's final steps
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# constraints of the flow's final steps
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -67,3 +67,7 @@ Causes and next steps
 
 The slew and setup misses call for a repair on the routed ECO database with its own
 extraction before the final step.
+
+After this trial the route script writes the database before the extraction. That change has
+not run yet.
+
