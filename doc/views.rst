@@ -140,7 +140,7 @@ Constraints
 ===========
 
 The committed constraints state each port budget from the mean clock arrival at the block's
-registers, which the sign-off helper measures when the file is read. At the chip level that
+registers, which the sign-off SDC procedure measures when the file is read. At the chip level that
 measurement would cover every register of the chip, so the views hold the budgets resolved on
 this layout. Each ``set_input_delay`` and ``set_output_delay`` names, as its reference pin, the
 clock pin of the register nearest the mean arrival at both the slow and the fast corner, and
