@@ -35,8 +35,8 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 SYNTH_INPUTS := flow/config.mk design.json constraints/$(DESIGN)_func.sdc $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(wildcard constraints/*.sdc)
 PLACE_INPUTS := flow/place.tcl flow/supply.tcl
-CTS_INPUTS := flow/tree.tcl flow/clock.tcl
-ROUTE_INPUTS := $(wildcard flow/route.tcl)
+CTS_INPUTS := flow/tree.tcl flow/clock.tcl flow/macro_hold.tcl
+ROUTE_INPUTS := $(wildcard flow/route.tcl) flow/macro_hold.tcl
 FINAL_INPUTS := $(wildcard flow/final.tcl)
 STAGES := synth floorplan place cts route final
 

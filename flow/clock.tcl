@@ -50,9 +50,23 @@ proc register_leaves {net} {
 }
 
 # register file clocks on the register tree
-# Each register file clock pin gets a buffer of its own, a twin of the nearest leaf buffer driven
-# from the same net, so that the macro is clocked with the flops around it. A pin takes as much
-# load as a leaf's flops, so a twin drives one pin only.
+# Each register file clock pin gets a buffer of its own, a twin of the nearest leaf buffer, which
+# drives that pin alone, since a pin takes as much load as a leaf's flops. The twin hangs one level
+# above the leaf, on the net that drives the leaf's own driver, so that the register file is
+# clocked one buffer stage ahead of the free-running flops around it. Its write data comes mostly
+# from flops behind clock gates, whose branches the tree builder balanced about 35 ps early at FF
+# (the ad0c0aa layout), and a twin beside the leaf left the whole write bus near the register
+# file's 50 ps hold. Setup into the register files had 317 ps to spare at SS in that layout, and
+# hold out of them 190 ps at FF, so the earlier clock costs nothing that binds.
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
 set hung 0
 foreach entry $::macro_clock_pins {
   lassign $entry iterm net_name
@@ -73,7 +87,12 @@ foreach entry $::macro_clock_pins {
   }
   set name "clkbuf_macro_[incr hung]"
   set twin [odb::dbInst_create $block [$best getMaster] $name]
-  [signal_iterm $twin input] connect [[signal_iterm $best input] getNet]
+  set feed [[signal_iterm $best input] getNet]
+  set parent [driver_inst $feed]
+  if {$parent ne "NULL" && [is_buffer $parent]} {
+    set feed [[signal_iterm $parent input] getNet]
+  }
+  [signal_iterm $twin input] connect $feed
   set clock_net [odb::dbNet_create $block "${name}_net"]
   $clock_net setSigType CLOCK
   [signal_iterm $twin output] connect $clock_net
@@ -89,8 +108,9 @@ foreach entry $::macro_clock_pins {
   }
   $twin setLocation $x $pin_y
   $twin setPlacementStatus PLACED
-  utl::info FLW 922 [format "%s/%s on %s beside %s, %.1f um away." [$inst getName] \
-    [[$iterm getMTerm] getName] $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  utl::info FLW 922 [format "%s/%s on %s from %s, beside %s, %.1f um away." [$inst getName] \
+    [[$iterm getMTerm] getName] $name [$feed getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect
 
@@ -116,8 +136,12 @@ estimate_parasitics -placement
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
 
 # setup and hold at both corners
-# Hold is repaired at SS and FF together, the register files' 50 ps hold included.
+# Hold is repaired at SS and FF together, the register files' 50 ps hold included, with the
+# register files' extra hold margin (flow/macro_hold.tcl).
+source [file join [file dirname [info script]] macro_hold.tcl]
+macro_hold_margin on
 repair_timing_helper
+macro_hold_margin off
 detailed_placement
 check_placement
 global_connect
