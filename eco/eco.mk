@@ -8,23 +8,39 @@ ECO_RESULTS := $(BUILD_DIR)/results/asap7/$(DESIGN)/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco \
   KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) \
   ECO_START=$(abspath $(ECO_START)) \
+  ECO_START_SPEF=$(ECO_RESULTS)/eco_start.spef \
   ECO_PLACED=$(ECO_RESULTS)/eco_placed.odb \
+  ECO_ROUTED=$(ECO_RESULTS)/eco_routed.odb \
+  ECO_ROUTED_SPEF=$(ECO_RESULTS)/eco_routed.spef \
   RCX_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules \
   LAYER_PARASITICS_FILE=$(KIT_UPDATE_DIR)/set_rc.tcl
 
-.PHONY: eco eco-repair eco-route eco-final eco-signoff
+.PHONY: eco eco-repair eco-route eco-post-route eco-final eco-signoff
 
+# Each step writes its database before any extraction: extraction drops the router's patch wires
+# from the database it runs on, so parasitics come from sessions of their own (eco/extract.tcl).
 eco:
 	$(MAKE) --no-print-directory eco-repair
 	$(MAKE) --no-print-directory eco-route
+	$(MAKE) --no-print-directory eco-post-route
 	$(MAKE) --no-print-directory eco-final
 
+# swaps of the banned cells and repair on the start's extraction
 eco-repair: $(ECO_START)
 	python3 $(PROJECT_DIR)/eco/kit_update.py --out $(KIT_UPDATE_DIR)
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/extract.tcl RUN_LOG_NAME_STEM=eco_0_extract \
+	  ECO_EXTRACT_DB=$(abspath $(ECO_START)) ECO_EXTRACT_SPEF=$(ECO_RESULTS)/eco_start.spef
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/kit_update.tcl RUN_LOG_NAME_STEM=eco_1_repair
 
+# detailed route of the changed nets
 eco-route:
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/kit_update_route.tcl RUN_LOG_NAME_STEM=eco_2_route
+
+# repair on the routed ECO's own extraction, route of what it changed, antennas and fill
+eco-post-route:
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/extract.tcl RUN_LOG_NAME_STEM=eco_3_extract \
+	  ECO_EXTRACT_DB=$(ECO_RESULTS)/eco_routed.odb ECO_EXTRACT_SPEF=$(ECO_RESULTS)/eco_routed.spef
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/post_route.tcl RUN_LOG_NAME_STEM=eco_4_post_route
 
 # final report, DEF, netlist and GDS from the flow's own steps
 eco-final:

@@ -1,82 +1,21 @@
 set_thread_count $::env(NUM_CORES)
-set kit_dir $::env(KIT_UPDATE_DIR)
+source [file join [file dirname [info script]] common.tcl]
 
-proc report_corners {label} {
-  foreach {corner side} {slow max slow min fast min} {
-    set scene [sta::find_scene $corner]
-    set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
-    set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
-    utl::info FLW 952 [format "%s: %s %s worst slack %.1f ps, total negative %.1f ps" $label $corner $side $worst $total]
-  }
-}
-
-# libraries of both corners
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
-
+read_corner_libraries
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
-
-# raised wire capacitance
-source $kit_dir/set_rc.tcl
-source $::env(FASTROUTE_TCL)
+set db [ord::get_db]
 
 # frozen layout on the new extraction
-# The port budgets count from the mean clock arrival, so the constraints are read once the
-# parasitics are in.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/eco_start.spef
-read_spef $::env(RESULTS_DIR)/eco_start.spef
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
-
-# rst_n in scan shift, as the clock step of the flow has it
-unset_path_exceptions -hold -from [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+read_timing $::env(ECO_START_SPEF)
+source $::env(FASTROUTE_TCL)
 report_corners "frozen layout, new extraction"
-
-# start state
-# Nets whose pins change and cells that are new, resized or moved lose their wires below, so the
-# start's connections and places are kept here.
-set start_places [dict create]
-foreach inst [$block getInsts] {
-  set base [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""]
-  dict set start_places [$inst getName] [list $base {*}[$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-
-set start_pins [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set start_pins [$net getName] [net_pins $net]
-  }
-}
+snapshot_start
 
 remove_fillers
 global_route -start_incremental
 
-# banned cells
-set banned [dict create]
-set banned_file [open $kit_dir/dont_use.txt]
-foreach name [split [string trim [read $banned_file]] "\n"] {
-  dict set banned $name 1
-}
-close $banned_file
-
-set db [ord::get_db]
+set banned [read_banned]
 proc allowed_master {name} {
   global banned db
   if {[dict exists $banned $name]} {
@@ -142,43 +81,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 950 "kit update: $swapped cells moved to LVT, $split three-group cells split into a gate and an inverter."
 
-# repair never brings banned cells back
-# The platform bars the HB delay cells with every xp cell. Hold repair takes the LVT and RVT ones,
-# as in the flow, and the SLVT ones are banned.
-set_dont_use $::env(DONT_USE_CELLS)
-foreach name [dict keys $banned] {
-  set_dont_use [get_lib_cells -quiet */$name]
-}
-unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
+bar_banned $banned
 global_connect
 report_corners "after the swaps"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1
-
-# legalize only what changed
-# Cells of the start that keep their size and place are locked, so that new and resized cells move
-# around them. The rest are returned to the caller.
-proc legalize_changed {} {
-  global block start_places
-  set changed {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set base [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""]
-    set place [list $base {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $start_places $name] || [dict get $start_places $name] ne $place} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  return $changed
-}
 
 # repair at both corners
 # Repair works on the start's extracted parasitics, and the nets that it adds or changes go
@@ -188,35 +94,15 @@ proc legalize_changed {} {
 repair_design -slew_margin $::env(SLEW_MARGIN)
 legalize_changed
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+source [file join [file dirname [info script]] .. flow macro_hold.tcl]
+macro_hold_margin on
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+macro_hold_margin off
 set changed_insts [legalize_changed]
 report_corners "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# wires of changed nets
-set changed_nets [dict create]
-foreach inst $changed_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net])} {
-    dict set changed_nets $name $net
-  }
-}
-set destroyed 0
-dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-utl::info FLW 951 "kit update: [llength $changed_insts] cells new, resized or moved; [dict size $changed_nets] nets changed, $destroyed of them lose their wires."
+destroy_changed_wires $changed_insts "kit update"
 global_route -end_incremental
 
 write_db $::env(ECO_PLACED)

@@ -1,0 +1,43 @@
+set_thread_count $::env(NUM_CORES)
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] .. flow macro_hold.tcl]
+
+read_corner_libraries
+read_db $::env(ECO_ROUTED)
+set block [ord::get_db_block]
+
+# routed ECO on its own extraction, both corners loaded
+read_timing $::env(ECO_ROUTED_SPEF)
+source $::env(FASTROUTE_TCL)
+report_corners "routed ECO, new extraction"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+snapshot_start
+bar_banned [read_banned]
+
+# repair on the routed extraction
+# The nets that repair leaves alone keep their extracted parasitics; those that it adds or changes
+# are estimated from the global route until the next extraction. The first trial left six stub
+# stage-2 data inputs at 410 ps of slew at SS and five ranker clock-gate enables 18.7 ps short of
+# setup, on wires that the repair before routing saw only as estimates.
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
+legalize_changed
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+macro_hold_margin on
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+macro_hold_margin off
+set changed_insts [legalize_changed]
+report_corners "after routed repair (changed nets estimated)"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+destroy_changed_wires $changed_insts "routed repair"
+global_route -end_incremental
+
+# detailed route of the changed nets, antennas, fill
+eco_detailed_route $::env(REPORTS_DIR)/eco_3_route_drc.rpt
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# database and constraints of the flow's final steps, written before any extraction
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
