@@ -123,8 +123,9 @@ at the end. What has not been run yet is marked as still to run.
 Later cases
 ===========
 
-Six more cases came up after the review and were given the same treatment. Cases 4 and 5 were
-found by the testbench, and case 6 is a later change of the AHB responses.
+Eight more cases came up after the review and were given the same treatment. Cases 4 and 5 were
+found by the testbench, case 6 is a later change of the AHB responses, and cases 7 and 8 belong
+to the kit ECO.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +181,31 @@ found by the testbench, and case 6 is a later change of the AHB responses.
        between flops. Every other transfer keeps zero wait states.
      - the AHB checks of every bench run (one wait state on each THRESHOLD write and none
        elsewhere), bench run ``ahb``
+   * - 7
+     - The release bans three-group AOI and OAI cells by name. The compound inverting gates
+       ``A2O1A1I``, ``A2O1A1O1I`` and ``O2A1O1I`` have three or four groups under other names, so
+       a literal reading keeps them. A kit with other names would leave a class of the list
+       empty without an error.
+     - minor
+     - The wide reading, which bans the compound gates in every Vt as well. The script writes
+       no list when a class is empty or a name is not of the expected form. It bans 176 of the
+       835 cells of the installed platform. No instance of the frozen design changes, as the
+       flow bars every ``xp`` cell.
+     - the script's count, its stop on Liberty copies with the compound gates or the SLVT
+       suffix renamed, the banned-cell check on the DEF of the first ECO trial (0 instances).
+       The ECO of the frozen database is still to run.
+   * - 8
+     - The first ECO trial re-routed every net from its guides, because a route that kept the
+       frozen wires had stopped with about 576,600 violations. The re-route lengthened stub
+       wires that repair had not seen (410 ps slew at SS), and the route script's extraction
+       left 13,629 M2 minimum-area markers.
+     - serious
+     - The ECO keeps the frozen routing and routes only the changed nets. The earlier stop came
+       from a start database written after parasitic extraction, which drops the router's patch
+       wires, so every ECO step writes its database before any extraction. Repair then runs
+       on the routed ECO's own extraction.
+     - the next ``make signoff`` (ECO sign-off and the project's own checks on the ECO), not
+       yet run
 
 Checks of the project's own
 ===========================
@@ -207,7 +233,12 @@ Checks of the project's own
      - Utilization, die aspect, SLVT share, macro placement and orientation, keep-outs, stub
        bands, pin sides and layers, routing layers, supply mesh, and chain lengths and clocks
        (findings 11 and 12).
-     - first placed run, depth 28, in CI
+     - first placed run, depth 28, in CI, and the DEF of the first ECO trial (0 failed)
+   * - macro check (``scripts/check_macros.py``)
+     - The register-file macros of the ECO layout against those of its start layout: their
+       number, names, masters, places, orientations and placement status. Seen failing on a
+       copy of a routed DEF with one macro moved by 0.27 um.
+     - the DEF of the first ECO trial against its start (8 macros, passed)
    * - early sign-off run
      - Constraints, constrained endpoints, exceptions and taps in every mode and corner.
      - first placed run, depth 28, in CI

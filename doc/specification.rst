@@ -797,3 +797,29 @@ sign-off configuration with the same limits. The frozen design keeps SLVT under 
 cells (7.0% placed in the first placed run), starts at 52% utilization and leaves slack in the
 remover loop, which kept 263.1 ps at depth 32 in the placed loop study with the kit update
 already applied, so that the ECO has room and time to work with.
+
+Banned cells
+------------
+
+The script reads the cell names of the kit's slow-corner Liberty files. Every name ends in its
+threshold voltage (``_ASAP7_75t_L``, ``_R``, ``_SL`` or ``_SRAM``) and gives its drive after the
+last ``x`` of the base name, where ``xp`` marks a fraction, so ``xp25``, ``xp33``, ``xp5``,
+``xp67`` and ``x1`` all count as x1 or less. A group is one digit of an AOI or OAI name
+(``AOI211`` has three). The release names only AOI and OAI cells, but the compound inverting
+gates are built from three or four such groups, and they are banned as well because the wider
+reading is the safe one for a kit release.
+
+==========================  =================================================  =====
+class                       names                                              cells
+==========================  =================================================  =====
+SLVT of x1 drive or less    ``_SL``, drive ``x1`` or any ``xp``                  104
+three-group AOI and OAI     ``AOI`` or ``OAI`` and three digits, every Vt         80
+compound three-group gates  ``A2O1A1I``, ``A2O1A1O1I``, ``O2A1O1I``, every Vt     16
+==========================  =================================================  =====
+
+The classes overlap in SLVT, and the do-not-use list of the installed platform holds 176 of its
+835 cells. The script writes no list when a name has no threshold voltage suffix, an SLVT name
+has no drive, a class is empty, or a threshold voltage has no three-group or compound cell,
+because the names are then not those described here. The frozen design contains no compound
+gate, as the flow's own do-not-use list bars every ``xp`` cell, so the wider reading changes no
+instance.

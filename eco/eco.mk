@@ -52,10 +52,15 @@ eco-final:
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
 
 # sign-off of the ECO and the project's own checks on it
+# the DEF that the flow's final step writes beside the start database
+ECO_START_DEF ?= $(basename $(ECO_START)).def
 eco-signoff:
 	status=0; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES) -D start=$(ECO_START) -D eco=$(ECO_DIR) $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/check_banned.py $(ECO_DIR)/final.def $(KIT_UPDATE_DIR)/dont_use.txt || status=1; \
+	python3 scripts/check_macros.py $(ECO_START_DEF) $(ECO_DIR)/final.def || status=1; \
+	python3 scripts/check_floorplan.py $(ECO_DIR)/final.def --netlist $(BUILD_DIR)/synth.v \
+	  --config flow/config.mk || status=1; \
 	python3 scripts/check_targets.py --no-count $(ECO_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO_DIR)/final.odb CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
 	exit $$status
