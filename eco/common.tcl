@@ -155,6 +155,48 @@ proc destroy_changed_wires {changed_insts label} {
 }
 
 # detailed route with the flow's own settings, then antenna repair as the flow's route step has it
+# The router can stop with DRT-1231 when a kept net must be ripped up at a pin whose access points
+# it never computed. The nets of such pins then lose their wires as well and the route runs
+# again, at most twice, and after that every signal net is routed again from its guides, which
+# the first ECO trial showed to converge.
+proc eco_route_once {arguments} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+      error $message
+    }
+    if {$attempt > 2} {
+      utl::warn FLW 954 "route attempt $attempt stopped again; every signal net is routed again from its guides."
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      detailed_route {*}$arguments
+      return
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "no instance for pin $pin in the router's message"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 953 "route attempt $attempt stopped at $pin; [$net getName] loses its wires."
+    }
+  }
+}
+
 proc eco_detailed_route {report} {
   set arguments [list -output_drc $report -verbose 1]
   foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
@@ -166,11 +208,11 @@ proc eco_detailed_route {report} {
       lappend arguments $flag $::env($variable)
     }
   }
-  detailed_route {*}$arguments
+  eco_route_once $arguments
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas
-    detailed_route {*}$arguments
+    eco_route_once $arguments
     incr rounds
   }
   check_antennas
