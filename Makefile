@@ -152,8 +152,8 @@ ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
 
 include $(PROJECT_DIR)/flow/checks.mk
-include $(PROJECT_DIR)/flow/views.mk
 include $(PROJECT_DIR)/eco/eco.mk
+include $(PROJECT_DIR)/flow/views.mk
 
 clean:
 	rm -rf $(BUILD_DIR)

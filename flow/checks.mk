@@ -3,7 +3,7 @@ SCAN_DB ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb $(BUILD_DIR)/routed.odb
 SCAN_THREADS ?= 3
 CHECKS_DIR ?= $(PROJECT_DIR)/build/checks
 
-.PHONY: scan-shift reset-xcheck check-targets
+.PHONY: scan-shift reset-xcheck check-targets macro-hold
 
 scan-shift:
 	python3 $(PROJECT_DIR)/scripts/scan_shift.py --db $(SCAN_DB) --threads $(SCAN_THREADS) --work $(CHECKS_DIR)/scan_shift
@@ -13,3 +13,9 @@ reset-xcheck:
 
 check-targets:
 	python3 $(PROJECT_DIR)/scripts/check_targets.py $(BUILD_DIR)/synth.v
+
+# hold at the register-file inputs on sign-off's own FF timing run, with clock arrivals
+MACRO_HOLD_SIGNOFF ?= $(PROJECT_DIR)/build/signoff/$(DESIGN)
+macro-hold:
+	MACRO_HOLD_SIGNOFF=$(MACRO_HOLD_SIGNOFF) MACRO_HOLD_CORNER=FF \
+	  openroad -exit -no_init -no_splash -threads 4 $(PROJECT_DIR)/scripts/macro_hold_report.tcl

@@ -1,6 +1,7 @@
-VIEWS_DB ?= $(BUILD_DIR)/final.odb
-VIEWS_GDS ?= $(BUILD_DIR)/final.gds
-VIEWS_DIR ?= $(BUILD_DIR)/views
+# hand-off views come from the kit ECO's database and its scaled extraction rules
+VIEWS_DB ?= $(ECO_DIR)/final.odb
+VIEWS_GDS ?= $(ECO_DIR)/final.gds
+VIEWS_DIR ?= $(ECO_DIR)/views
 
 VIEW := $(VIEWS_DIR)/$(DESIGN)
 VIEWS_SCRIPTS := $(PROJECT_DIR)/flow/views
@@ -16,7 +17,7 @@ views_kit = $(strip $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -C $(FLOW
 VIEWS_LIBS_SS = $(call views_kit,WC_NLDM_LIB_FILES ADDITIONAL_LIBS)
 VIEWS_LIBS_TT = $(call views_kit,TC_NLDM_LIB_FILES ADDITIONAL_LIBS)
 VIEWS_LIBS_FF = $(call views_kit,BC_NLDM_LIB_FILES ADDITIONAL_LIBS)
-VIEWS_RCX_RULES = $(call views_kit,RCX_RULES)
+VIEWS_RCX_RULES ?= $(KIT_UPDATE_DIR)/rcx_patterns.rules
 
 # one tool session
 # Outputs are written under a temporary name and moved into place only when the session ends
