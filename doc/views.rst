@@ -3,12 +3,12 @@ CESSNOCK-RRD hand-off views
 ===============================
 
 The hand-off views describe the routed block to chip integration. ``make views`` writes them
-from a routed database and its GDS into one folder. By default these are the frozen design's
-``final.odb`` and ``final.gds`` under the build folder, and the views go to ``views`` beside them.
-For the kit ECO the same target is run on the ECO database by setting ``VIEWS_DB``,
-``VIEWS_GDS`` and ``VIEWS_DIR``. Each view is written by an OpenROAD session of its own, and
-``make -j3 views`` runs three of them at a time. ``make check-views`` checks the folder named by
-``VIEWS_DIR``.
+from the kit ECO's routed database and GDS (``final.odb`` and ``final.gds`` in the ECO folder of
+the build) into ``views`` beside them, with the kit update's extraction rules. Another routed
+database, such as the frozen design's, can be given with ``VIEWS_DB``, ``VIEWS_GDS``,
+``VIEWS_DIR`` and ``VIEWS_RCX_RULES``. Each view is written by an OpenROAD session of its own,
+and ``make -j3 views`` runs three of them at a time. ``make check-views`` checks the folder named
+by ``VIEWS_DIR``.
 
 Views
 =====
@@ -34,7 +34,7 @@ Views
      - ``write_verilog -include_pwr_gnd``, taps and fillers left out
    * - ``cessnock_rrd_SS.spef``, ``cessnock_rrd_FF.spef``
      - parasitics of every signal net
-     - ``extract_parasitics`` with the kit's OpenRCX rules
+     - ``extract_parasitics`` with the kit update's OpenRCX rules
    * - ``cessnock_rrd_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model of the functional mode
      - ``write_timing_model``, one session for each corner
@@ -88,9 +88,10 @@ must take the block from its GDS.
 Parasitics
 ==========
 
-The kit's extraction rules hold a single process model, so the slow and fast corners share one
-extraction and the two SPEF files are the same. It is the extraction that sign-off makes of the
-same database. The SPEF has no supply nets.
+The kit update's extraction rules are the kit's with 10% more wire capacitance on M1 to M7. They
+hold a single process model, so the slow and fast corners share one extraction and the two SPEF
+files are the same. It is the extraction that the ECO's sign-off makes of the same database. The
+SPEF has no supply nets.
 
 Timing models
 =============

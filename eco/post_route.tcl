@@ -19,6 +19,7 @@ bar_banned [read_banned]
 # are estimated from the global route until the next extraction. The first trial left six stub
 # stage-2 data inputs at 410 ps of slew at SS and five ranker clock-gate enables 18.7 ps short of
 # setup, on wires that the repair before routing saw only as estimates.
+remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
 legalize_changed
