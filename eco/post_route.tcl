@@ -15,8 +15,9 @@ snapshot_start
 bar_banned [read_banned]
 
 # repair on the routed extraction
-# The nets that repair leaves alone keep their extracted parasitics; those that it adds or changes
-# are estimated from the global route until the next extraction. The first trial left six stub
+# The nets that repair leaves alone keep their extracted parasitics, and those that it adds or
+# changes are timed without wires (EST-0027) until the next extraction, so repair keeps its
+# margins. The first trial left six stub
 # stage-2 data inputs at 410 ps of slew at SS and five ranker clock-gate enables 18.7 ps short of
 # setup, on wires that the repair before routing saw only as estimates.
 remove_fillers
@@ -27,11 +28,18 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 macro_hold_margin on
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 macro_hold_margin off
+
+# setup once more, since the hold buffers' nets are timed without wires
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 set changed_insts [legalize_changed]
 report_corners "after routed repair (changed nets estimated)"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 destroy_changed_wires $changed_insts "routed repair"
-global_route -end_incremental
+
+# A trial on a routed database stopped here with GRT-0116 where the repair had put its hold
+# buffers beside the register files. The detailed route that follows resolves what overflow is
+# left, and its own count of violations decides.
+global_route -end_incremental -allow_congestion
 
 # detailed route of the changed nets, antennas, fill
 eco_detailed_route $::env(REPORTS_DIR)/eco_3_route_drc.rpt
