@@ -204,8 +204,10 @@ to the kit ECO.
        from a start database written after parasitic extraction, which drops the router's patch
        wires, so every ECO step writes its database before any extraction. Repair then runs
        on the routed ECO's own extraction.
-     - the next ``make signoff`` (ECO sign-off and the project's own checks on the ECO), not
-       yet run
+     - the ECO inside the clean-clone ``make signoff`` of 4119995: the kept-wire route fell
+       from 8,922 to 784 violations in two passes and then stopped with DRT-1231 on a kept
+       scan-enable net; the retry and fallback of the route step, the post-route stage and
+       the ECO sign-off are still to run (the record of the ECO on the frozen database)
 
 Checks of the project's own
 ===========================

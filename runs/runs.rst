@@ -19,6 +19,8 @@ block, depth 28, routed       final        +95.7       0        -6.3 (shift)  0 
 grid trial on that layout     final        -           -        -             -         not run    -            power grid
 block, ee6f1ad, clean clone   final        +39.6       0        +10.5         0         0          8,781        whole sign-off, clean checkout
 block, ad0c0aa, clean clone   final        +36.0       0        -18.2 (RAM)   0         0          8,879        whole sign-off, clean checkout
+block, 4119995, clean clone   final        +14.2       0        +9.8 (RAM)    0         0          8,874        frozen design: hold at the RAMs
+block, c1b6fb2, clean clone   final        +14.2       0        +9.8 (RAM)    0         0          8,874        frozen design: hold at the RAMs
 ============================  ===========  ==========  =======  ============  ========  =========  ===========  ==============================
 
 The routed row's figures are the whole sign-off's with extracted parasitics; its DRC count is the
@@ -31,3 +33,6 @@ on a fresh clone of ee6f1ad; its only miss was a slew of 324 ps at six pins of o
 The ad0c0aa row adds a second slew repair after global route; its only miss is one register-file
 data input 18.2 ps short of its hold at FF.
 
+The 4119995 row clocks the register files one buffer stage earlier and repairs hold into them with
+10 ps more margin; every check passed, and sign-off failed only on the stale pending row of the old
+hold miss. The c1b6fb2 row is the same flow with that row removed.

@@ -1,16 +1,16 @@
 name,figure,value
 cessnock_rrd,bench_candidates_per_cycle,1
 cessnock_rrd,bench_cycles,1303
-cessnock_rrd,cell_area_um2,8879.37
+cessnock_rrd,cell_area_um2,8873.67
 cessnock_rrd,core_area_um2,17080.6
 cessnock_rrd,die_area_um2,18348.7
 cessnock_rrd,excepted_endpoints,760
 cessnock_rrd,exceptions,14
-cessnock_rrd,hold_slack_ns,-0.018218
+cessnock_rrd,hold_slack_ns,0.009772
 cessnock_rrd,max_delays_ns,1.2475
 cessnock_rrd,period_ns,1.2475
-cessnock_rrd,power_mw,93.631
-cessnock_rrd,setup_slack_ns,0.035986
+cessnock_rrd,power_mw,93.6489
+cessnock_rrd,setup_slack_ns,0.014205
 cessnock_rrd,synth_cells,50375
 cessnock_rrd,timed_endpoints,49351
-cessnock_rrd,wire_length_um,387134
+cessnock_rrd,wire_length_um,387020
