@@ -200,14 +200,16 @@ to the kit ECO.
        wires that repair had not seen (410 ps slew at SS), and the route script's extraction
        left 13,629 M2 minimum-area markers.
      - serious
-     - The ECO keeps the frozen routing and routes only the changed nets. The earlier stop came
-       from a start database written after parasitic extraction, which drops the router's patch
-       wires, so every ECO step writes its database before any extraction. Repair then runs
-       on the routed ECO's own extraction.
-     - the ECO inside the clean-clone ``make signoff`` of 4119995: the kept-wire route fell
-       from 8,922 to 784 violations in two passes and then stopped with DRT-1231 on a kept
-       scan-enable net; the retry and fallback of the route step, the post-route stage and
-       the ECO sign-off are still to run (the record of the ECO on the frozen database)
+     - The earlier stop came from a start database written after parasitic extraction, which
+       drops the router's patch wires, so every ECO step now writes its database before any
+       extraction. With the patch wires kept, a route of only the changed nets still stopped
+       with DRT-1231 on kept nets, three times, so the route step routes every signal net from
+       its guides, and a repair on the routed ECO's own extraction follows, whose few changed
+       nets are routed with the rest kept.
+     - the ECO on the 4119995 database: the kept-wire route reached 784 and 1,518 violations
+       after two passes and then stopped with DRT-1231, at a different pin each time. The full
+       route, the post-route stage and the ECO sign-off are still to run (the record of the
+       ECO on the frozen database)
 
 Checks of the project's own
 ===========================

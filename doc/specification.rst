@@ -790,8 +790,9 @@ flow already keeps every cell below x1 drive out, so of the SLVT cells only thos
 are left for the ECO to replace.
 
 The ECO replaces every banned instance by allowed cells of the same function, repairs setup,
-hold and design rules with the do-not-use list and the scaled RC, places and routes only what
-changed, and extracts with the scaled rules. The outline, the pins, the macros, the power grid
+hold and design rules with the do-not-use list and the scaled RC, places only what changed,
+routes every signal net again from the global route's guides, repairs once more on its own
+routed extraction with the scaled rules, and routes what that repair changed. The outline, the pins, the macros, the power grid
 and the two-cycle stub latency stay as they are, and the RTL is not changed. The ECO has its own
 sign-off configuration with the same limits. The frozen design keeps SLVT under 32% of the
 cells (7.0% placed in the first placed run), starts at 52% utilization and leaves slack in the

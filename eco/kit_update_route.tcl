@@ -5,11 +5,17 @@ read_corner_libraries
 read_db $::env(ECO_PLACED)
 source $kit_dir/set_rc.tcl
 
-# detailed route of the changed nets
-# Unchanged nets keep their wires, patch wires included, and the nets that the repair session
-# changed are routed from the incremental global route's guides. An earlier trial started from a
-# database written after extraction, which had lost every patch wire, and the router then reported
-# about 576,600 violations a third into its first pass; that trial removed every signal wire.
+# detailed route from the guides
+# A route that kept the unchanged wires and routed only the 1,733 changed nets converged to about
+# 800 to 1,500 violations in two passes, and then stopped with DRT-1231 on a kept net that it had
+# ripped up, three times on two databases, at a different pin each time. Every signal wire is
+# therefore removed here and all nets are routed from their guides, which the first ECO trial
+# finished with no violation. The post-route repair that follows keeps this route's wires.
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 eco_detailed_route $::env(REPORTS_DIR)/eco_2_route_drc.rpt
 
 write_db $::env(ECO_ROUTED)

@@ -47,21 +47,53 @@ The same happened on the ad0c0aa database in a development run (9,816 and 832 vi
 the first two passes, then DRT-1231 at ``u_duplicate_remover.g_entry[3].entry_ids[37]/SE``). In
 both cases the pin belongs to a flop that the ECO did not touch, on a scan-enable net that kept
 its wires into the route step (read back from the database). The router appears to rip up such a
-kept net in a later pass and then find no access point for one of its pins. A standalone ``pin_access`` run on the same database gave that pin an access
-point, so the stop comes from the router's incremental mode, not from the placement.
+kept net in a later pass and then find no access point for one of its pins. A standalone
+``pin_access`` run on the placed ad0c0aa database gave that pin an access point, which points at
+the router's incremental mode rather than at the placement.
 
-Both runs show that the incremental route converges (from about 9,000 to about 800 violations in
-two passes, against about 576,600 in the first trial's start without patch wires) but cannot
-finish as it stands. ``eco/common.tcl`` now catches DRT-1231, removes the wires of each net that
-the router named and routes again, at most twice, and then falls back to routing every signal
-net from its guides, as the first trial did (about 90 minutes, 0 violations after the fifth
-pass).
+The route step was then run again on the same placed database with a retry in
+``eco/common.tcl``: on DRT-1231 the nets of the named pins lose their wires and the route runs
+again, at most twice, before every signal net is routed from its guides.
 
-RETRY_PLACEHOLDER
+.. code-block:: text
+
+   [INFO FLW-0953] route attempt 1 stopped at u_ranker.g_queue\[2\].entry\[9\]$_DFF_P_/SE; net13259 loses its wires.
+   [INFO DRT-0199]   Number of violations = 9678.     (attempt 2, pass 0)
+   [INFO DRT-0199]   Number of violations = 1518.     (attempt 2, pass 1)
+   [ERROR DRT-1231] Pin u_duplicate_remover.g_entry\[7\].entry_ids\[49\]$_DFF_P_/SI does not have access point
+
+The second attempt stopped in its third pass as well, at another untouched flop. Three stops on
+two databases, each at a different kept net and each after about 45 minutes, show that the
+route of only the changed nets does not converge at this size (1,733 nets without wires among
+about 60,000). The route step (``eco/kit_update_route.tcl``) therefore removes every signal wire
+and routes all nets from their guides, which the first trial finished with no violation in about
+90 minutes. The post-route repair keeps that route's wires and routes only what it changes, a
+few hundred nets at most, with the retry above. The third attempt of the retry run was still
+routing when this record was written, and it is not the route step that ``make eco`` now runs.
+
+Before and after the swaps
+==========================
+
+==============================  ===================  ===================
+figure                          frozen layout        after swaps, repair
+==============================  ===================  ===================
+banned instances                2,641                0 (swapped or split)
+setup, SS, ECO extraction       +2.7 ps              +26.1 ps *
+hold, FF, ECO extraction        +9.8 ps              +15.0 ps *
+cells to LVT                    -                    2,387
+three-group gates split         -                    254
+cells new, resized or moved     -                    1,313
+nets changed                    -                    2,789
+==============================  ===================  ===================
+
+Figures marked * time the changed nets without wires, so they are the repair's estimate, not a
+routed result. The banned count after the swaps is the repair's own count; ``check_banned.py``
+runs on the ECO's final DEF, which does not exist yet.
 
 Still to run
 ============
 
+- The full route of the placed ECO database from its guides.
 - The post-route stage (``make eco-post-route``): repair on the routed ECO's own extraction,
   route of what it changes, fill. A trial of its repair part on the ad0c0aa database stopped
   twice, once on fillers (DPL-0036, now removed first) and once in the incremental global route

@@ -25,10 +25,11 @@ kit ECO that the same target runs next was stopped in that run, because the same
 running on the identical layout of commit 4119995.
 
 The kit-update ECO is **not signed off**, and there is no release yet. Its swaps and repair ran on
-the frozen database, and the route of the changed nets converged through two passes and then
-stopped on a router fault (DRT-1231), which the route step now retries. The post-route repair,
-the ECO's sign-off and the hand-off views of the ECO database have not run to their end. The
-open items stand in `signoff/pending` (`runs/eco_frozen.rst`).
+the frozen database. A route of only the changed nets stopped three times on a router fault
+(DRT-1231) at kept nets, so the route step now routes every signal net from its guides, which has
+not run on this database yet. The post-route repair, the ECO's sign-off and the hand-off views of
+the ECO database have not run to their end. The open items stand in `signoff/pending`
+(`runs/eco_frozen.rst`).
 
 The RTL is frozen at commit 6aa2e53 (`WINDOW_DEPTH` 28). SRAM timing and power rest on the kit's
 typical-only Liberty, so every figure through an SRAM is an estimate.
@@ -56,7 +57,7 @@ fresh clone of commit c1b6fb2 (`runs/frozen_closure.rst`, `runs/signoff.csv`).
 | scan | 16 chains, flushed | 15 chains of 739-740 on `clk`, one of 262 on `hclk`, all shift | `scan_shift.py` on the final database of c1b6fb2 |
 | mutants, coverage | every mutant caught; 90% lines and branches | 29 of 30 and 20 of 20; 100% and 100% | sign-off of c1b6fb2 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and every own check | sign-off of c1b6fb2 |
-| kit ECO | every limit on the new extraction | not signed off: 2,641 banned instances swapped or split, repaired to +26.1 ps setup and +15.0 ps hold on estimates; route of the changed nets stopped by DRT-1231 | ECO on the 4119995 database (`runs/eco_frozen.rst`) |
+| kit ECO | every limit on the new extraction | not signed off: 2,641 banned instances swapped or split, repaired to +26.1 ps setup and +15.0 ps hold on estimates; a route of only the changed nets stopped three times on DRT-1231, and the full route has not run | ECO on the 4119995 database (`runs/eco_frozen.rst`) |
 
 Flat timing across a hierarchy does not apply, because the block is one flat level.
 
