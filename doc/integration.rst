@@ -209,7 +209,7 @@ block.
 The CESSNOCK-RRD specification, section Power grid, limits the block's static IR drop to 2.5% of
 the supply on each rail (17.5 mV at the 0.7 V typical corner), for the drop on ``VDD`` and the
 rise on ``VSS`` each. Sign-off feeds each rail at the block's M9 straps, so its figure covers the
-block's grid from there to the cells. In the sign-off of commit ad0c0aa the drop was 1.67%
+block's grid from there to the cells. In the sign-off of commit c1b6fb2 the drop was 1.67%
 (11.7 mV) on each rail at 93.6 mW, with the logic's activity taken from the sustained workload of
 the testbench. This is an estimate, because the register files' power rests on their typical-only
 Liberty. It lies 0.83 points inside the block's limit. The specification gives the 2.5% as the
@@ -223,7 +223,7 @@ Test
 Every flop is a scan flop on one of 16 chains. Chains 0 to 14 shift on ``clk`` and chain 15 on
 ``hclk``, both at 100 MHz with ``test_mode`` and ``scan_en`` high. No chain mixes clocks, so no
 lockup latch is needed. ``scan_en`` is also the test enable of all clock gates, so gated flops
-shift. On the final database of commit ad0c0aa chains 0 to 14 held 739 or 740 flops each and
+shift. On the final database of commit c1b6fb2 chains 0 to 14 held 739 or 740 flops each and
 chain 15 held 262. Outside test the chip must hold ``test_mode`` and ``scan_en`` low.
 
 In test mode ``rst_n`` reaches the flops without its synchronizer, so the tester controls the
