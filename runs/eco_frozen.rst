@@ -69,7 +69,15 @@ about 60,000). The route step (``eco/kit_update_route.tcl``) therefore removes e
 and routes all nets from their guides, which the first trial finished with no violation in about
 90 minutes. The post-route repair keeps that route's wires and routes only what it changes, a
 few hundred nets at most, with the retry above. The third attempt of the retry run was still
-routing when this record was written, and it is not the route step that ``make eco`` now runs.
+routing when it was stopped for the new route step.
+
+The new route step (``make eco-route``, twelve threads) was started on the same placed database
+and was in its third pass when this record was written:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17749.    (pass 0, 13 minutes)
+   [INFO DRT-0199]   Number of violations = 1850.     (pass 1, 17 minutes)
 
 Before and after the swaps
 ==========================
@@ -93,7 +101,7 @@ runs on the ECO's final DEF, which does not exist yet.
 Still to run
 ============
 
-- The full route of the placed ECO database from its guides.
+- The full route of the placed ECO database from its guides, to its end.
 - The post-route stage (``make eco-post-route``): repair on the routed ECO's own extraction,
   route of what it changes, fill. A trial of its repair part on the ad0c0aa database stopped
   twice, once on fillers (DPL-0036, now removed first) and once in the incremental global route
