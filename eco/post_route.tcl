@@ -25,8 +25,14 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
 legalize_changed
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# Hold is repaired to a margin of its own. This extraction is sign-off's own (the frozen layout read
+# +9.8 ps of FF hold here and in its sign-off), so the margin covers only the route of what this
+# stage changes. With the flow's HOLD_SLACK_MARGIN of 15 ps, a trial of this stage on the frozen
+# layout inserted 793 hold buffers at endpoints that sign-off passes, and made the stage a large
+# ECO of its own. The register files keep their 10 ps on top (flow/macro_hold.tcl).
+set post_route_hold_margin 4
 macro_hold_margin on
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $post_route_hold_margin -verbose
 macro_hold_margin off
 
 # setup once more, since the hold buffers' nets are timed without wires
