@@ -140,6 +140,17 @@ signoff: final
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
+# release bars of both configurations, once both pass and nothing stands open for either
+# make -j2 release runs the two side by side.
+.PHONY: release release-frozen release-eco
+release: release-frozen release-eco
+
+release-frozen:
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --release
+
+release-eco:
+	signoff run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES) -D start=$(ECO_START) -D eco=$(ECO_DIR) --release
+
 # picture of the routed layout, drawn by KLayout's Python module
 PICTURE ?= runs/routed.png
 picture:

@@ -197,7 +197,8 @@ proc eco_route_once {arguments} {
   }
 }
 
-proc eco_detailed_route {report} {
+# route is 0 where nothing changed: the wires stand, and only antennas are checked and repaired
+proc eco_detailed_route {report {route 1}} {
   set arguments [list -output_drc $report -verbose 1]
   foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
                            VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
@@ -208,7 +209,9 @@ proc eco_detailed_route {report} {
       lappend arguments $flag $::env($variable)
     }
   }
-  eco_route_once $arguments
+  if {$route} {
+    eco_route_once $arguments
+  }
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas

@@ -40,7 +40,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 set changed_insts [legalize_changed]
 report_corners "after routed repair (changed nets estimated)"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-destroy_changed_wires $changed_insts "routed repair"
+set changed_nets [destroy_changed_wires $changed_insts "routed repair"]
 
 # A trial on a routed database stopped here with GRT-0116 where the repair had put its hold
 # buffers beside the register files. The detailed route that follows resolves what overflow is
@@ -48,7 +48,16 @@ destroy_changed_wires $changed_insts "routed repair"
 global_route -end_incremental -allow_congestion
 
 # detailed route of the changed nets, antennas, fill
-eco_detailed_route $::env(REPORTS_DIR)/eco_3_route_drc.rpt
+# Where repair changed nothing, the route step's wires stand and the router does not run: a
+# detailed route of a routed database passes over the whole block and can stop with DRT-1231 on
+# kept nets, as a trial of this stage on the frozen layout did in its third pass with 800 changed
+# cells.
+if {[llength $changed_nets]} {
+  eco_detailed_route $::env(REPORTS_DIR)/eco_3_route_drc.rpt
+} else {
+  utl::info FLW 955 "routed repair changed nothing; the route step's wires stand."
+  eco_detailed_route $::env(REPORTS_DIR)/eco_3_route_drc.rpt 0
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
