@@ -14,6 +14,17 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 snapshot_start
 bar_banned [read_banned]
 
+# delay cells for hold repair only
+# bar_banned frees the HB delay cells for every repair, so the repair before routing put
+# HB1xp67 delay cells on long wires as their buffers; the first run of this stage added one more
+# on a 70 um stub stage-2 net, which sign-off then read at 420 ps of slew at SS. Here the delay
+# cells are barred again except in hold repair, and every HB cell that repair_design placed as a
+# wire buffer (named wire*) becomes a BUFx2 of its threshold voltage before repair_design runs,
+# which then sizes it as it needs (inside the incremental global route, so that their nets are
+# routed again). Hold buffers (hold*) stay.
+set delay_cells [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
+set_dont_use $delay_cells
+
 # repair on the routed extraction
 # The nets that repair leaves alone keep their extracted parasitics, and those that it adds or
 # changes are timed without wires (EST-0027) until the next extraction, so repair keeps its
@@ -22,6 +33,15 @@ bar_banned [read_banned]
 # setup, on wires that the repair before routing saw only as estimates.
 remove_fillers
 global_route -start_incremental
+set wire_delay_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^HB[0-9]+xp67_ASAP7_75t_([LR])$} [[$inst getMaster] getName] -> vt]
+      && [string match wire* [$inst getName]]} {
+    replace_cell [$inst getName] BUFx2_ASAP7_75t_$vt
+    incr wire_delay_cells
+  }
+}
+utl::info FLW 957 "$wire_delay_cells delay cells placed as wire buffers become BUFx2."
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
 legalize_changed
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
@@ -32,7 +52,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 # ECO of its own. The register files keep their 10 ps on top (flow/macro_hold.tcl).
 set post_route_hold_margin 4
 macro_hold_margin on
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $post_route_hold_margin -verbose
+set_dont_use $delay_cells
 macro_hold_margin off
 
 # setup once more, since the hold buffers' nets are timed without wires
