@@ -49,8 +49,10 @@ proc read_banned {} {
 }
 
 # repair never brings banned cells back
-# The platform bars the HB delay cells with every xp cell. Hold repair takes the LVT and RVT ones,
-# as in the flow, and the SLVT ones are banned.
+# The platform bars the HB delay cells with every xp cell. Here the LVT and RVT ones are freed for
+# every repair that follows, the repair_design of eco/kit_update.tcl included, which can then take
+# them as wire buffers; eco/post_route.tcl bars them again outside its hold repair and turns such
+# wire buffers into BUFx2. The SLVT ones are banned.
 proc bar_banned {banned} {
   set_dont_use $::env(DONT_USE_CELLS)
   foreach name [dict keys $banned] {
