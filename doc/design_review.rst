@@ -123,8 +123,8 @@ at the end. What has not been run yet is marked as still to run.
 Later cases
 ===========
 
-Eight more cases came up after the review and were given the same treatment. Cases 4 and 5 were
-found by the testbench, case 6 is a later change of the AHB responses, and cases 7 and 8 belong
+Ten more cases came up after the review and were given the same treatment. Cases 4 and 5 were
+found by the testbench, case 6 is a later change of the AHB responses, and cases 7 to 10 belong
 to the kit ECO.
 
 .. list-table::
@@ -193,7 +193,8 @@ to the kit ECO.
        flow bars every ``xp`` cell.
      - the script's count, its stop on Liberty copies with the compound gates or the SLVT
        suffix renamed, the banned-cell check on the DEF of the first ECO trial (0 instances).
-       The ECO of the frozen database is still to run.
+       On the ECO of the c1b6fb2 database: 2,641 banned instances in the start DEF, none in
+       the ECO's.
    * - 8
      - The first ECO trial re-routed every net from its guides, because a route that kept the
        frozen wires had stopped with about 576,600 violations. The re-route lengthened stub
@@ -204,12 +205,34 @@ to the kit ECO.
        drops the router's patch wires, so every ECO step now writes its database before any
        extraction. With the patch wires kept, a route of only the changed nets still stopped
        with DRT-1231 on kept nets, three times, so the route step routes every signal net from
-       its guides, and a repair on the routed ECO's own extraction follows, whose few changed
-       nets are routed with the rest kept.
+       its guides. A repair on the routed ECO's own extraction follows, whose few changed nets
+       are routed with the rest kept, and the router does not run where it changed nothing.
      - the ECO on the 4119995 database: the kept-wire route reached 784 and 1,518 violations
-       after two passes and then stopped with DRT-1231, at a different pin each time. The full
-       route, the post-route stage and the ECO sign-off are still to run (the record of the
-       ECO on the frozen database)
+       after two passes and then stopped with DRT-1231, at a different pin each time. The ECO
+       on the c1b6fb2 database: the full route ended with no violation in 64 minutes, and the
+       post-route stage routed its 15 changed nets with the rest kept (record of the ECO on the
+       frozen database)
+   * - 9
+     - The sign-off's ``[frozen]`` table cannot hold the macros of the ECO while other cells
+       move, so a moved or swapped register file would pass it.
+     - minor
+     - ``scripts/check_macros.py`` compares the eight macros of the start and the ECO DEF by
+       name, master, place, orientation and status, and ``make eco-signoff`` runs it.
+     - seen failing on a routed DEF with one macro moved by 0.27 um; passed on the ECO of the
+       c1b6fb2 database
+   * - 10
+     - The ECO's repair frees the HB delay cells for hold repair, and its ``repair_design``
+       then took HB1xp67 as wire buffers. After the first post-route repair, one of them drove
+       a 70 um stub stage-2 net, which sign-off read at 420 ps of slew at SS (limit 320 ps).
+       A post-route repair to the flow's 15 ps hold margin re-buffered 793 endpoints that
+       sign-off passes.
+     - serious
+     - The post-route stage bars the delay cells outside its hold repair, turns every HB wire
+       buffer into a BUFx2 of its threshold voltage before ``repair_design``, and repairs hold
+       to 4 ps on sign-off's own extraction. The repair before routing still frees the delay
+       cells, which is kept, since changing it redoes the whole ECO route.
+     - the post-route stage run again on the same routed ECO database (six wire buffers
+       swapped); the ECO's sign-off of @@COMMIT@@
 
 Checks of the project's own
 ===========================
@@ -237,12 +260,14 @@ Checks of the project's own
      - Utilization, die aspect, SLVT share, macro placement and orientation, keep-outs, stub
        bands, pin sides and layers, routing layers, supply mesh, and chain lengths and clocks
        (findings 11 and 12).
-     - first placed run, depth 28, in CI, and the DEF of the first ECO trial (0 failed)
+     - first placed run, depth 28, in CI, the DEF of the first ECO trial (0 failed), and the
+       ECO of the c1b6fb2 database (SLVT share 2.5%)
    * - macro check (``scripts/check_macros.py``)
      - The register-file macros of the ECO layout against those of its start layout: their
        number, names, masters, places, orientations and placement status. Seen failing on a
        copy of a routed DEF with one macro moved by 0.27 um.
-     - the DEF of the first ECO trial against its start (8 macros, passed)
+     - the DEF of the first ECO trial against its start, and the ECO of the c1b6fb2 database
+       (8 macros, passed)
    * - early sign-off run
      - Constraints, constrained endpoints, exceptions and taps in every mode and corner.
      - first placed run, depth 28, in CI
