@@ -232,7 +232,7 @@ to the kit ECO.
        to 4 ps on sign-off's own extraction. The repair before routing still frees the delay
        cells, which is kept, since changing it redoes the whole ECO route.
      - the post-route stage run again on the same routed ECO database (six wire buffers
-       swapped); the ECO's sign-off of @@COMMIT@@
+       swapped); the ECO's sign-off at 1583b35 (the record of the ECO on the frozen database)
 
 Checks of the project's own
 ===========================

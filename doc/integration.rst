@@ -249,14 +249,19 @@ the kit, and the do-not-use list 176 of the platform's 835 cells.
 The ECO splits each three-group AOI or OAI into the AO or OA cell of the same groups followed by an
 inverter, and swaps each other banned SLVT cell for the same cell in LVT, which has the same layout
 and pins. The frozen design contains no compound gate, so the wider reading changes no instance.
-Setup, hold and design rules are then repaired on the new extraction with the do-not-use list, and
-only the changed nets are routed again. The outline, the pins, the macros, the power grid and the
-two-cycle stub latency stay as they are, the RTL and the function are unchanged, and the ECO is
-timed with the same port budgets.
+Setup, hold and design rules are then repaired on the new extraction with the do-not-use list,
+every signal net is routed again from its guides, and a second repair on the routed ECO's own
+extraction changes a few cells, whose nets are routed with every other wire kept. The outline,
+the pins, the macros, the power grid and the two-cycle stub latency stay as they are, the RTL and
+the function are unchanged, and the ECO is timed with the same port budgets.
 
-The ECO's counts of swapped and split cells and its timing belong in its run record. Only a trial
-of the ECO scripts has run so far, on the database of commit ee6f1ad, and its counts are not
-those of the ECO.
+On the frozen database of commit c1b6fb2 the ECO moved 2,387 cells to LVT and split 254, which
+left none of the 2,641 banned instances. It added 1,059 cells: 795 hold buffers, the 254 split
+inverters, 9 buffers and one gate. The sign-off of the ECO database (commit 1583b35, kit update
+extraction) gives +21.0 ps of setup at SS and +12.8 ps of hold at FF, against +14.2 ps and
++9.8 ps for the frozen design on the kit's extraction, an SLVT share of 2.5% (6.7% before), and
+the same 1.67% of static IR drop. Cell area grew from 8,874 to 8,980 um2 and the estimated power
+from 93.65 to 93.98 mW. The ECO record gives the steps and their figures.
 
 Hand-off views
 ==============

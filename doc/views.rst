@@ -10,6 +10,21 @@ database, such as the frozen design's, can be given with ``VIEWS_DB``, ``VIEWS_G
 and ``make -j3 views`` runs three of them at a time. ``make check-views`` checks the folder named
 by ``VIEWS_DIR``.
 
+Source
+======
+
+The views of release 1.0 come from the kit ECO's routed database that sign-off passed at commit
+1583b35 (the ECO record of the frozen database), written by ``make -j3 views`` in the same build
+and checked by ``make check-views``, whose every check passed. That check printed:
+
+.. code-block:: text
+
+   SS: trk_data[0] from clk 462.2 ps; road_data[0] setup clk -16.5 ps, hold clk 120.3 ps
+   TT: trk_data[0] from clk 332.3 ps; road_data[0] setup clk -34.3 ps, hold clk 101.6 ps
+   FF: trk_data[0] from clk 258.8 ps; road_data[0] setup clk -40.2 ps, hold clk 90.0 ps
+
+The views are not committed; ``make views`` rebuilds them from the ECO database.
+
 Views
 =====
 

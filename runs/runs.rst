@@ -21,6 +21,8 @@ block, ee6f1ad, clean clone   final        +39.6       0        +10.5         0 
 block, ad0c0aa, clean clone   final        +36.0       0        -18.2 (RAM)   0         0          8,879        whole sign-off, clean checkout
 block, 4119995, clean clone   final        +14.2       0        +9.8 (RAM)    0         0          8,874        frozen design: hold at the RAMs
 block, c1b6fb2, clean clone   final        +14.2       0        +9.8 (RAM)    0         0          8,874        frozen design: hold at the RAMs
+ECO, post-route run 1         final        +21.0       0        +12.9         0         0          8,980        kit ECO on the frozen database
+ECO, post-route run 2         final        +21.0       0        +12.8         0         0          8,980        kit ECO on the frozen database
 ============================  ===========  ==========  =======  ============  ========  =========  ===========  ==============================
 
 The routed row's figures are the whole sign-off's with extracted parasitics; its DRC count is the
@@ -32,6 +34,11 @@ VDD fell from 4.96% to 1.77%, VSS from 3.26% to 1.15%. The clean-clone row is ``
 on a fresh clone of ee6f1ad; its only miss was a slew of 324 ps at six pins of one net at FF.
 The ad0c0aa row adds a second slew repair after global route; its only miss is one register-file
 data input 18.2 ps short of its hold at FF.
+
+The two ECO rows are the kit-update ECO on the routed c1b6fb2 database, signed off with the scaled
+extraction rules. Both ran the same swaps, repair and full route; the first post-route run left
+four pins of one stub stage-2 net at 419.8 ps of slew at SS, behind a delay cell used as a wire
+buffer, and the second run, from the same routed database, passed every check.
 
 The 4119995 row clocks the register files one buffer stage earlier and repairs hold into them with
 10 ps more margin; every check passed, and sign-off failed only on the stale pending row of the old

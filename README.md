@@ -12,7 +12,8 @@ is hardened flat in ASAP7 at 801.6 MHz with eight kit register-file macros.
 The picture shows the routed block of commit c1b6fb2 on M2 to M7 (drawn by
 `scripts/layout_picture.py`, `make picture`): the layer store in two columns of three in the west
 third, under the stub bus on M5 (red) and M7 (yellow), and the track store in the east with its
-pins facing west. The supply mesh on M8 and M9 is left out of the picture.
+pins facing west. The supply mesh on M8 and M9 is left out of the picture. The kit ECO's database,
+from which the hand-off views come, is drawn in `runs/eco_routed.png`.
 
 ## Status
 
@@ -20,24 +21,39 @@ The frozen design is **signed off**. `make signoff NUM_CORES=8 SIGNOFF_ARGS=--re
 clone of commit c1b6fb2 rebuilt the block from synthesis to the filled GDS and gave `SIGNOFF PASS
 cessnock_rrd: 28 passed`, with the die-area goal, and every one of the project's own checks
 passed: scan shift through all 16 chains, the four-state reset simulation, the cell count and
-stub latency, and the floorplan, utilization and SLVT share (`runs/frozen_closure.rst`). The
-kit ECO that the same target runs next was stopped in that run, because the same ECO was already
-running on the identical layout of commit 4119995.
+stub latency, and the floorplan, utilization and SLVT share (`runs/frozen_closure.rst`).
 
-The kit-update ECO is **not signed off**, and there is no release yet. Its swaps and repair ran on
-the frozen database. A route of only the changed nets stopped three times on a router fault
-(DRT-1231) at kept nets, so the route step now routes every signal net from its guides, which has
-not run on this database yet. The post-route repair, the ECO's sign-off and the hand-off views of
-the ECO database have not run to their end. The open items stand in `signoff/pending`
-(`runs/eco_frozen.rst`).
+The kit-update ECO is **signed off**. On that clone's routed database, with its checkout moved to
+the ECO's commits (which change no input of the frozen design), `make eco` swapped and split the
+2,641 banned instances, repaired, routed every signal net from its guides, repaired again on the
+routed extraction and routed the 15 nets it changed. `make eco-signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` at commit 1583b35 gave `SIGNOFF PASS cessnock_rrd_eco: 29 passed`, and
+every own check passed: no banned instance, the macros unchanged, the SLVT share, the stub
+latency and the scan shift (`runs/eco_frozen.rst`). The hand-off views were built from that
+database and `make check-views` passed on them (`doc/views.rst`). signoff/pending is empty.
+
+Not run: one `make signoff` from a clean checkout of a single commit, frozen design and ECO
+together. Its two halves ran as above, the frozen half at c1b6fb2 and the ECO's steps at the
+commits that its record lists.
 
 The RTL is frozen at commit 6aa2e53 (`WINDOW_DEPTH` 28). SRAM timing and power rest on the kit's
 typical-only Liberty, so every figure through an SRAM is an estimate.
 
+## Release
+
+Release 1.0 is commit 1ce6614 (tag `v1.0`). In the build of the two sign-offs above, with the
+checkout at that commit, `make -j2 release NUM_CORES=7` ran `signoff run --release` on each
+configuration and gave `SIGNOFF PASS cessnock_rrd: 29 passed` and `SIGNOFF PASS
+cessnock_rrd_eco: 30 passed`, with nothing open and the recorded figures matched
+(`runs/excerpts/release_1ce6614.txt`). The runs behind it are the frozen design's sign-off of
+c1b6fb2 and the ECO's sign-off at 1583b35. The release's layout is the ECO database, and its
+hand-off views are those of `doc/views.rst`. Later commits change only records and documents.
+
 ## Targets and results
 
 Figures of the frozen design are from `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a
-fresh clone of commit c1b6fb2 (`runs/frozen_closure.rst`, `runs/signoff.csv`).
+fresh clone of commit c1b6fb2 (`runs/frozen_closure.rst`, `runs/signoff.csv`), and those of the
+kit ECO from its sign-off at commit 1583b35 (`runs/eco_frozen.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,11 +73,15 @@ fresh clone of commit c1b6fb2 (`runs/frozen_closure.rst`, `runs/signoff.csv`).
 | scan | 16 chains, flushed | 15 chains of 739-740 on `clk`, one of 262 on `hclk`, all shift | `scan_shift.py` on the final database of c1b6fb2 |
 | mutants, coverage | every mutant caught; 90% lines and branches | 29 of 30 and 20 of 20; 100% and 100% | sign-off of c1b6fb2 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and every own check | sign-off of c1b6fb2 |
-| kit ECO | every limit on the new extraction | not signed off: 2,641 banned instances swapped or split, repaired to +26.1 ps setup and +15.0 ps hold on estimates; a route of only the changed nets stopped three times on DRT-1231, and the full route has not run | ECO on the 4119995 database (`runs/eco_frozen.rst`) |
+| kit ECO | every limit on the new extraction, no banned cell | SIGNOFF PASS, 29 checks: 2,641 banned instances to 0; setup +21.0 ps at SS, hold +12.8 ps at FF; SLVT 2.5% of 59,842 cells; IR 1.67% (estimate); 93.98 mW (estimate); DRC 0, LVS pass; outline, pins, macros and stub latency unchanged | ECO sign-off at 1583b35 (`runs/eco_frozen.rst`) |
 
 Flat timing across a hierarchy does not apply, because the block is one flat level.
 
-Known weaknesses: three track-store write-data inputs keep 9.8 to 13.0 ps of hold at FF, less
+Known weaknesses: the ECO's repair before routing takes HB delay cells as wire buffers and
+repairs hold to the flow's 15 ps, so it adds 795 hold buffers that sign-off did not need; its
+post-route stage turns those wire buffers into BUFx2, and the route's DRT-1231 stops on kept
+nets are worked around by routing every net from its guides, not explained
+(`runs/eco_frozen.rst`). In the frozen design, three track-store write-data inputs keep 9.8 to 13.0 ps of hold at FF, less
 than the 25 ps that the flow repairs the register files to on its estimates, against a
 typical-only 50 ps hold. One mutant survives, a constant bit of the layer store's write mask that
 no input at the ports can show (`runs/mutants.rst`).
@@ -81,6 +101,7 @@ Python 3.
 | `make place`, `make cts`, `make route`, `make final` | the flow by stage, each saving its database under `build/cessnock_rrd`; a stage is redone only when the content of its inputs changed |
 | `make signoff` | the whole flow from a clean checkout to GDS, `signoff run` and the project's own checks, then the kit ECO on the routed database with its sign-off and checks (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`) |
 | `make views`, `make check-views` | the hand-off views of the ECO database (GDS, LEF, netlists, SPEF, Liberty per corner, SDC) and their check; `VIEWS_DB` and its companions name another routed database |
+| `make -j2 release` | `signoff run --release` on the frozen design and on the ECO |
 | `make eco`, `make eco-signoff` | the kit-update ECO on the frozen routed database (`eco-repair`, `eco-route`, `eco-post-route`, `eco-final`), and its sign-off with `signoff/cessnock_rrd_eco.toml` and the own checks on it (banned cells, macros, SLVT share, stub latency, scan shift) |
 | `make scan-shift`, `make reset-xcheck`, `make check-targets` | the project's own scan shift simulation, four-state reset simulation, and cell count and stub latency check |
 | `make macro-hold` | the worst hold endpoints at the register-file inputs on sign-off's own FF timing, with clock arrivals |
