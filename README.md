@@ -7,13 +7,51 @@ each road, removes duplicate tracks against a window of the 28 latest accepted t
 the survivors east. A 512-bit stub bus crosses the block in exactly two register stages. The block
 is hardened flat in ASAP7 at 801.6 MHz with eight kit register-file macros.
 
-<img src="runs/routed.png" width="480" alt="routed layout, M2 to M7: the layer store in two columns in the west third with the stub bus over it, the logic in the middle and the track store in the east">
+<img src="runs/eco_routed.png" width="480" alt="routed layout of the kit ECO, M2 to M7: the layer store in two columns in the west third with the stub bus over it, the logic in the middle and the track store in the east">
 
-The picture shows the routed block of commit c1b6fb2 on M2 to M7 (drawn by
-`scripts/layout_picture.py`, `make picture`): the layer store in two columns of three in the west
-third, under the stub bus on M5 (red) and M7 (yellow), and the track store in the east with its
-pins facing west. The supply mesh on M8 and M9 is left out of the picture. The kit ECO's database,
-from which the hand-off views come, is drawn in `runs/eco_routed.png`.
+The picture shows the released layout, the kit ECO's routed database from its sign-off at commit
+1583b35, on M2 to M7 (drawn by `scripts/layout_picture.py`): the layer store in two columns of
+three in the west third, under the stub bus on M5 (red) and M7 (yellow), and the track store in
+the east with its pins facing west. The supply mesh on M8 and M9 is left out of the picture. The
+frozen design of commit c1b6fb2, which the ECO started from, is drawn in `runs/routed.png`
+(`make picture`).
+
+## Targets and results
+
+Figures of the frozen design are from `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a
+fresh clone of commit c1b6fb2 (`runs/frozen_closure.rst`, `runs/signoff.csv`), and those of the
+kit ECO from its sign-off at commit 1583b35 (`runs/eco_frozen.rst`).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clk | 801.6 MHz (1247.5 ps), setup at SS with OCV | worst setup slack +14.2 ps (func, SS, `trk_ready` to the track output); every corner and mode met | sign-off of c1b6fb2 |
+| hold | met at SS and FF | +29.4 ps at SS, +9.8 ps at FF (a track-store write-data input) | sign-off of c1b6fb2 |
+| throughput | one candidate per clk cycle | 1.0 candidates per cycle at `fit_in_` | sign-off of c1b6fb2 (bench, test=sustained) |
+| cells | about 50,000 | 50,375 after synthesis (sign-off's count), 58,783 placed with tree, hold and repair buffers | sign-off of c1b6fb2 |
+| window depth | 16 to 48, planned 32 | 28 (nearest 50,000 cells; the loop closes at 48 too) | remover loop at depths 32 and 48 |
+| outline | 1.3 : 1 at 52% starting utilization; die area 18,300 to 18,400 um2 | 154.448 x 118.802 um (die_area_um2 18,349), core 17,081 um2, 52.2% at the floorplan | sign-off of c1b6fb2, `check_floorplan.py` |
+| SLVT | at most 32% of cells | 6.7% of 58,783 cells | `check_floorplan.py` on the final DEF of c1b6fb2 |
+| routing layers | M1-M7 signal, M8-M9 power | signals on M2-M7, supply mesh and pins on M8-M9, no router violation | sign-off of c1b6fb2 |
+| static IR drop | 2.5% per rail | 1.67% (11.7 mV) on each rail at 93.6 mW (estimate) | sign-off of c1b6fb2 |
+| slew, capacitance | Liberty and SDC limits | met at every corner | sign-off of c1b6fb2 |
+| DRC | no class beyond a stock block's | none | sign-off of c1b6fb2 (39 of 192 windows) |
+| LVS | clean | pass | sign-off of c1b6fb2 |
+| stub latency | exactly two cycles | two flops on all 513 bits; two cycles in every bench run | `check_targets.py`, bench test=stub |
+| scan | 16 chains, flushed | 15 chains of 739-740 on `clk`, one of 262 on `hclk`, all shift | `scan_shift.py` on the final database of c1b6fb2 |
+| mutants, coverage | every mutant caught; 90% lines and branches | 29 of 30 and 20 of 20; 100% and 100% | sign-off of c1b6fb2 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and every own check | sign-off of c1b6fb2 |
+| kit ECO | every limit on the new extraction, no banned cell | SIGNOFF PASS, 29 checks: 2,641 banned instances to 0; setup +21.0 ps at SS, hold +12.8 ps at FF; SLVT 2.5% of 59,842 cells; IR 1.67% (estimate); 93.98 mW (estimate); DRC 0, LVS pass; outline, pins, macros and stub latency unchanged | ECO sign-off at 1583b35 (`runs/eco_frozen.rst`) |
+
+Flat timing across a hierarchy does not apply, because the block is one flat level.
+
+Known weaknesses: the ECO's repair before routing takes HB delay cells as wire buffers and
+repairs hold to the flow's 15 ps, so it adds 795 hold buffers at endpoints that passed sign-off
+with less than that; its post-route stage turns those wire buffers into BUFx2, and the route's DRT-1231 stops on kept
+nets are worked around by routing every net from its guides, not explained
+(`runs/eco_frozen.rst`). In the frozen design, three track-store write-data inputs keep 9.8 to 13.0 ps of hold at FF, less
+than the 25 ps that the flow repairs the register files to on its estimates, against a
+typical-only 50 ps hold. One mutant survives, a constant bit of the layer store's write mask that
+no input at the ports can show (`runs/mutants.rst`).
 
 ## Status
 
@@ -48,43 +86,6 @@ cessnock_rrd_eco: 30 passed`, with nothing open and the recorded figures matched
 (`runs/excerpts/release_1ce6614.txt`). The runs behind it are the frozen design's sign-off of
 c1b6fb2 and the ECO's sign-off at 1583b35. The release's layout is the ECO database, and its
 hand-off views are those of `doc/views.rst`. Later commits change only records and documents.
-
-## Targets and results
-
-Figures of the frozen design are from `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a
-fresh clone of commit c1b6fb2 (`runs/frozen_closure.rst`, `runs/signoff.csv`), and those of the
-kit ECO from its sign-off at commit 1583b35 (`runs/eco_frozen.rst`).
-
-| target | specification | measured | run |
-|---|---|---|---|
-| clk | 801.6 MHz (1247.5 ps), setup at SS with OCV | worst setup slack +14.2 ps (func, SS, `trk_ready` to the track output); every corner and mode met | sign-off of c1b6fb2 |
-| hold | met at SS and FF | +29.4 ps at SS, +9.8 ps at FF (a track-store write-data input) | sign-off of c1b6fb2 |
-| throughput | one candidate per clk cycle | 1.0 candidates per cycle at `fit_in_` | sign-off of c1b6fb2 (bench, test=sustained) |
-| cells | about 50,000 | 50,375 after synthesis (sign-off's count), 58,783 placed with tree, hold and repair buffers | sign-off of c1b6fb2 |
-| window depth | 16 to 48, planned 32 | 28 (nearest 50,000 cells; the loop closes at 48 too) | remover loop at depths 32 and 48 |
-| outline | 1.3 : 1 at 52% starting utilization; die area 18,300 to 18,400 um2 | 154.448 x 118.802 um (die_area_um2 18,349), core 17,081 um2, 52.2% at the floorplan | sign-off of c1b6fb2, `check_floorplan.py` |
-| SLVT | at most 32% of cells | 6.7% of 58,783 cells | `check_floorplan.py` on the final DEF of c1b6fb2 |
-| routing layers | M1-M7 signal, M8-M9 power | signals on M2-M7, supply mesh and pins on M8-M9, no router violation | sign-off of c1b6fb2 |
-| static IR drop | 2.5% per rail | 1.67% (11.7 mV) on each rail at 93.6 mW (estimate) | sign-off of c1b6fb2 |
-| slew, capacitance | Liberty and SDC limits | met at every corner | sign-off of c1b6fb2 |
-| DRC | no class beyond a stock block's | none | sign-off of c1b6fb2 (39 of 192 windows) |
-| LVS | clean | pass | sign-off of c1b6fb2 |
-| stub latency | exactly two cycles | two flops on all 513 bits; two cycles in every bench run | `check_targets.py`, bench test=stub |
-| scan | 16 chains, flushed | 15 chains of 739-740 on `clk`, one of 262 on `hclk`, all shift | `scan_shift.py` on the final database of c1b6fb2 |
-| mutants, coverage | every mutant caught; 90% lines and branches | 29 of 30 and 20 of 20; 100% and 100% | sign-off of c1b6fb2 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and every own check | sign-off of c1b6fb2 |
-| kit ECO | every limit on the new extraction, no banned cell | SIGNOFF PASS, 29 checks: 2,641 banned instances to 0; setup +21.0 ps at SS, hold +12.8 ps at FF; SLVT 2.5% of 59,842 cells; IR 1.67% (estimate); 93.98 mW (estimate); DRC 0, LVS pass; outline, pins, macros and stub latency unchanged | ECO sign-off at 1583b35 (`runs/eco_frozen.rst`) |
-
-Flat timing across a hierarchy does not apply, because the block is one flat level.
-
-Known weaknesses: the ECO's repair before routing takes HB delay cells as wire buffers and
-repairs hold to the flow's 15 ps, so it adds 795 hold buffers that sign-off did not need; its
-post-route stage turns those wire buffers into BUFx2, and the route's DRT-1231 stops on kept
-nets are worked around by routing every net from its guides, not explained
-(`runs/eco_frozen.rst`). In the frozen design, three track-store write-data inputs keep 9.8 to 13.0 ps of hold at FF, less
-than the 25 ps that the flow repairs the register files to on its estimates, against a
-typical-only 50 ps hold. One mutant survives, a constant bit of the layer store's write mask that
-no input at the ports can show (`runs/mutants.rst`).
 
 ## Tools
 
