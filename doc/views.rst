@@ -23,6 +23,12 @@ and checked by ``make check-views``, whose every check passed. That check printe
    TT: trk_data[0] from clk 332.3 ps; road_data[0] setup clk -34.3 ps, hold clk 101.6 ps
    FF: trk_data[0] from clk 258.8 ps; road_data[0] setup clk -40.2 ps, hold clk 90.0 ps
 
+In the fresh clone of commit b95715d whose single ``make signoff`` rebuilt the frozen design and
+the ECO (the record of one clean checkout), ``make -j3 views`` and ``make check-views`` ran
+again after that run: every check passed with the same three lines, and the LEF, netlist, SPEF,
+SDC and the SS and FF models came out the same as the views above once the lines naming dates
+and build folders are left out.
+
 The views are not committed; ``make views`` rebuilds them from the ECO database.
 
 Views

@@ -130,12 +130,12 @@ worst paths and the change count are in ``runs/excerpts/`` (``eco_*_1583b35.txt`
 build at commit 1ce6614, ``signoff run --release`` passed on both configurations (30 checks for
 the ECO, 29 for the frozen design; ``runs/excerpts/release_1ce6614.txt``).
 
-==============================  ===================  ===================  ===================
+==============================  ====================  ====================  ========================
 figure                          frozen layout         after swaps, repair   ECO sign-off
                                 (c1b6fb2 sign-off)    (estimate)            (1583b35)
-==============================  ===================  ===================  ===================
+==============================  ====================  ====================  ========================
 banned instances                2,641                 0                     0 (``check_banned.py``)
-setup, SS                       +14.2 ps *            +26.1 ps              +21.0 ps
+setup, SS                       +14.2 ps \*           +26.1 ps              +21.0 ps
 hold, FF                        +9.8 ps               +15.0 ps              +12.8 ps
 hold, SS                        +29.4 ps              +32.4 ps              +32.0 ps
 slew and capacitance            met                   -                     met at every corner
@@ -146,9 +146,9 @@ placed cells                    58,783                -                     59,8
 SLVT share                      6.7%                  -                     2.5%
 wire length                     387,020 um            -                     388,381 um
 DRC, LVS                        0, pass               -                     0, pass
-==============================  ===================  ===================  ===================
+==============================  ====================  ====================  ========================
 
-The frozen column is the frozen design's own sign-off, on the kit's extraction; marked *, its
+The frozen column is the frozen design's own sign-off, on the kit's extraction; marked \*, its
 setup on the ECO's extraction was +2.7 ps. The worst setup path of the ECO is the same as the
 frozen design's (``trk_ready`` into the track output's skid buffer); the worst hold path at FF is
 inside the road ingest's skid buffer. Figures through the register files rest on their
@@ -181,10 +181,10 @@ Weaknesses and what was not run
 - The repair before routing still frees the HB delay cells for ``repair_design`` and repairs hold
   to the flow's 15 ps. The post-route stage undoes the first, and the second only adds hold
   buffers; changing either would redo the 64-minute route, so both stay as run.
-- The ECO's steps ran in a clone that had built the frozen design at c1b6fb2 and then moved to
-  the ECO's commits. One ``make signoff`` from a clean checkout of one commit, frozen design and
-  ECO together, has not run end to end; its two halves ran as listed here and in
-  ``runs/frozen_closure.rst``.
+- The ECO's steps above ran in a clone that had built the frozen design at c1b6fb2 and then moved
+  to the ECO's commits. A later single ``make signoff`` on a fresh clone of b95715d ran the
+  frozen design and the ECO together and gave the same figures and identical DEFs and netlist
+  (``runs/end_to_end.rst``).
 - The router's DRT-1231 on kept nets was worked around, not explained. Every full-database route
   of this ECO that kept wires and changed many nets stopped on it; the post-route route of 15
   nets did not.

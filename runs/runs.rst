@@ -23,6 +23,7 @@ block, 4119995, clean clone   final        +14.2       0        +9.8 (RAM)    0 
 block, c1b6fb2, clean clone   final        +14.2       0        +9.8 (RAM)    0         0          8,874        frozen design: hold at the RAMs
 ECO, post-route run 1         final        +21.0       0        +12.9         0         0          8,980        kit ECO on the frozen database
 ECO, post-route run 2         final        +21.0       0        +12.8         0         0          8,980        kit ECO on the frozen database
+block and ECO, b95715d        final        +21.0       0        +12.8         0         0          8,980        frozen design and ECO together
 ============================  ===========  ==========  =======  ============  ========  =========  ===========  ==============================
 
 The routed row's figures are the whole sign-off's with extracted parasitics; its DRC count is the
@@ -39,6 +40,10 @@ The two ECO rows are the kit-update ECO on the routed c1b6fb2 database, signed o
 extraction rules. Both ran the same swaps, repair and full route; the first post-route run left
 four pins of one stub stage-2 net at 419.8 ps of slew at SS, behind a delay cell used as a wire
 buffer, and the second run, from the same routed database, passed every check.
+
+The b95715d row is one ``make signoff`` on a fresh clone that rebuilt the frozen design (its
+figures those of the c1b6fb2 row) and ran the ECO on it (the figures shown, those of post-route
+run 2), with identical DEFs.
 
 The 4119995 row clocks the register files one buffer stage earlier and repairs hold into them with
 10 ps more margin; every check passed, and sign-off failed only on the stale pending row of the old

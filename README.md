@@ -20,7 +20,9 @@ frozen design of commit c1b6fb2, which the ECO started from, is drawn in `runs/r
 
 Figures of the frozen design are from `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a
 fresh clone of commit c1b6fb2 (`runs/frozen_closure.rst`, `runs/signoff.csv`), and those of the
-kit ECO from its sign-off at commit 1583b35 (`runs/eco_frozen.rst`).
+kit ECO from its sign-off at commit 1583b35 (`runs/eco_frozen.rst`). One `make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record` on a fresh clone of commit b95715d then ran both from nothing
+and recorded the same figures, with identical DEFs and netlists (`runs/end_to_end.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -70,9 +72,12 @@ every own check passed: no banned instance, the macros unchanged, the SLVT share
 latency and the scan shift (`runs/eco_frozen.rst`). The hand-off views were built from that
 database and `make check-views` passed on them (`doc/views.rst`). signoff/pending is empty.
 
-Not run: one `make signoff` from a clean checkout of a single commit, frozen design and ECO
-together. Its two halves ran as above, the frozen half at c1b6fb2 and the ECO's steps at the
-commits that its record lists.
+Both in one run: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a fresh clone of commit
+b95715d, with nothing built before it, rebuilt the frozen design, signed it off, ran the kit ECO
+on its routed database and signed that off, in 3 h 48 min: `SIGNOFF PASS cessnock_rrd: 28
+passed` and `SIGNOFF PASS cessnock_rrd_eco: 29 passed`, every own check passing, and
+`runs/signoff.csv` unchanged by the recording. The frozen DEF and the ECO's DEF and netlist are
+identical to those of the two halves' build (`runs/end_to_end.rst`).
 
 The RTL is frozen at commit 6aa2e53 (`WINDOW_DEPTH` 28). SRAM timing and power rest on the kit's
 typical-only Liberty, so every figure through an SRAM is an estimate.
@@ -85,7 +90,13 @@ configuration and gave `SIGNOFF PASS cessnock_rrd: 29 passed` and `SIGNOFF PASS
 cessnock_rrd_eco: 30 passed`, with nothing open and the recorded figures matched
 (`runs/excerpts/release_1ce6614.txt`). The runs behind it are the frozen design's sign-off of
 c1b6fb2 and the ECO's sign-off at 1583b35. The release's layout is the ECO database, and its
-hand-off views are those of `doc/views.rst`. Later commits change only records and documents.
+hand-off views are those of `doc/views.rst`. Later commits change only records, documents and
+`scripts/release_excerpt.py`, which wrote the release record of b95715d.
+In the clean checkout of b95715d whose single `make signoff` is recorded in `runs/end_to_end.rst`,
+`make -j2 release NUM_CORES=7` ran again after that run and gave `SIGNOFF PASS
+cessnock_rrd: 29 passed` and `SIGNOFF PASS cessnock_rrd_eco: 30 passed`, both with release true,
+nothing open and the recorded figures matched (`runs/excerpts/release_b95715d.txt`). Release 1.0
+thus rests on one clean checkout of its design inputs as well.
 
 ## Tools
 
@@ -119,6 +130,6 @@ Python 3.
 | `tb/` | the self-checking top-level testbench |
 | `constraints/`, `flow/` | SDC for the func and shift modes; the flow's settings, hook scripts and view scripts |
 | `eco/` | the kit update's derivation and the ECO scripts |
-| `scripts/` | CI, the project's own checks and the layout picture |
+| `scripts/` | CI, the project's own checks, the layout picture and the release record |
 | `signoff/` | the locked limits, the sign-off configurations of the frozen design and of the ECO, and the open items |
 | `runs/` | the run table, `signoff.csv`, and a record of each run that decided something |
