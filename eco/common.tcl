@@ -23,12 +23,16 @@ proc read_corner_libraries {} {
 
 # parasitics and constraints
 # The SPEF comes from a session of its own (eco/extract.tcl), since extraction drops the router's
-# patch wires from the database that it runs on. The port budgets count from the mean clock
-# arrival, so the constraints are read once the parasitics are in.
+# patch wires from the database that it runs on. It is read once for each corner. Read once with
+# both corners defined, the fast corner's hold on the final database of the ECO's sign-off run at
+# 9200358 read from 5.8 ps worse to 1.8 ps better than sign-off's at the same endpoints; read for
+# each corner, from 0.15 ps worse to 0.74 ps better (ECO record, hold margin). The port budgets
+# count from the mean clock arrival, so the constraints are read once the parasitics are in.
 proc read_timing {spef} {
   global kit_dir
   source $kit_dir/set_rc.tcl
-  read_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
   set ::clock_tree_built 1
   read_sdc $::env(FUNC_SDC_FILE)
   # rst_n in scan shift, as the clock step of the flow has it
@@ -178,9 +182,9 @@ proc destroy_changed_wires {changed_insts label} {
 # whose box starts at that line holds the wire's end on the pin but no access point of the pin, and
 # the router stops with DRT-1231 (a pin without access point) on a net that the ECO did not touch.
 # Which boxes the router opens depends on where its violations are, so the stop comes and goes with
-# the change. Nets whose wires touch one pin at points that a gcell line parts lose their wires
-# before each detailed route and are routed from their guides with the changed nets; every other
-# wire stays.
+# the change. Kept wires are now held fixed, and the router never rips up a fixed net (below); of
+# the kept nets that it is given back after its first iterations, those whose wires touch one pin
+# at points that a gcell line parts lose their wires and are routed from their guides.
 
 # whether a worker's edge can part two points: a gcell line at or between them
 # A point on a gcell line lies in the boxes on both sides of it.
@@ -263,14 +267,14 @@ proc wire_points {wire} {
   return [lsort -unique $points]
 }
 
-proc pins_reached_across_gcells {} {
+proc pins_reached_across_gcells {candidates} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
   set lines_x [$grid getGridX]
   set lines_y [$grid getGridY]
   set nets {}
   set reported 0
-  foreach net [$block getNets] {
+  foreach net $candidates {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
@@ -307,7 +311,7 @@ proc pins_reached_across_gcells {} {
     }
   }
   set nets [lsort -unique $nets]
-  utl::info FLW 963 "[llength $nets] kept nets touch a pin on both sides of a gcell line."
+  utl::info FLW 963 "[llength $nets] of [llength $candidates] nets touch a pin on both sides of a gcell line."
   return $nets
 }
 
@@ -361,14 +365,323 @@ proc report_access_index {label} {
   utl::info FLW 960 "$label: $with core cells keep a pin access index from the route, $without have none."
 }
 
-# detailed route with the flow's own settings
-# Nets whose wires touch a pin on both sides of a gcell line lose their wires first (see above). A
-# stop with DRT-1231 (a pin without access point) is then an error: the pins that the router names
-# are reported with their access state, and nothing is routed again in their place.
-proc eco_route_once {arguments} {
-  foreach net [pins_reached_across_gcells] {
-    odb::dbWire_destroy [$net getWire]
+# kept wires held fixed
+set fixed_route_end_iteration 3
+# The detailed router rips up and reroutes any net whose wires lie near its violations, kept nets
+# too: in the sign-off run at 9200358 it rewired at least 286 kept nets that the ECO had left
+# alone. A net whose wire is of type FIXED is read by the router as a fixed net, which it routes
+# around and never rips up, and its wires cannot stop it with DRT-1231, since it never looks for
+# the pins of a net that it does not route. Every signal net that has wires when a detailed route
+# starts is made FIXED, and is made ROUTED again when the route ends, so that the database and its
+# DEF keep the wire types of the frozen layout.
+
+# a wire's opcodes and data, the wire type of its paths left out
+proc wire_words {wire} {
+  set words {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    set opcode [$wire getOpcode $index]
+    if {($opcode & 0x1F) == 0} {
+      set opcode [expr {$opcode & ~0xE0}]
+    }
+    lappend words $opcode [$wire getData $index]
   }
+  return $words
+}
+
+# the wire encoded again with every path of the given type (FIXED or ROUTED)
+# Opcodes that the frozen and routed databases do not use (junctions, short and virtual paths,
+# terminals, colours) stop it with an error. The new encoding must equal the old one in every
+# word but the paths' wire type, or it stops with an error.
+proc set_wire_type {wire type} {
+  global wire_decoder wire_encoder
+  if {![info exists wire_encoder]} {
+    set wire_encoder [odb::dbWireEncoder]
+  }
+  if {![info exists wire_decoder]} {
+    set wire_decoder [odb::dbWireDecoder]
+  }
+  set before [wire_words $wire]
+  $wire_decoder begin $wire
+  set items {}
+  while {1} {
+    set opcode [$wire_decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    } elseif {$opcode == $odb::dbWireDecoder_PATH} {
+      lappend items [list path [$wire_decoder getLayer]]
+    } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+      lappend items [list rule [$wire_decoder getRule]]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+      lappend items [list point {*}[$wire_decoder getPoint] [$wire_decoder getProperty]]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lappend items [list point_ext {*}[$wire_decoder getPoint_ext] [$wire_decoder getProperty]]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      lappend items [list via [$wire_decoder getVia]]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend items [list tech_via [$wire_decoder getTechVia]]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      # a patch's offsets are the four words from the rectangle's own
+      set index [$wire_decoder getJunctionId]
+      lappend items [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
+    } else {
+      error "set_wire_type: opcode $opcode in the wire of [[$wire getNet] getName]"
+    }
+  }
+  $wire_encoder begin $wire
+  set count [llength $items]
+  for {set position 0} {$position < $count} {incr position} {
+    set item [lindex $items $position]
+    switch -- [lindex $item 0] {
+      path {
+        set next [lindex $items [expr {$position + 1}]]
+        if {[lindex $next 0] eq "rule"} {
+          $wire_encoder newPath [lindex $item 1] $type [lindex $next 1]
+          incr position
+        } else {
+          $wire_encoder newPath [lindex $item 1] $type
+        }
+      }
+      rule {
+        error "set_wire_type: a rule without its path in the wire of [[$wire getNet] getName]"
+      }
+      point {
+        lassign $item - x y property
+        if {$property} {
+          $wire_encoder addPoint $x $y $property
+        } else {
+          $wire_encoder addPoint $x $y
+        }
+      }
+      point_ext {
+        lassign $item - x y extension property
+        if {$property} {
+          $wire_encoder addPoint $x $y $extension $property
+        } else {
+          $wire_encoder addPoint $x $y $extension
+        }
+      }
+      via {
+        $wire_encoder addVia [lindex $item 1]
+      }
+      tech_via {
+        $wire_encoder addTechVia [lindex $item 1]
+      }
+      rect {
+        $wire_encoder addRect {*}[lrange $item 1 4]
+      }
+    }
+  }
+  $wire_encoder end
+  if {[wire_words $wire] ne $before} {
+    error "set_wire_type: the wire of [[$wire getNet] getName] changed in more than its type"
+  }
+}
+
+# every signal net with wires made FIXED; the nets are returned
+proc hold_kept_wires {label} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set_wire_type [$net getWire] FIXED
+    lappend held $net
+  }
+  utl::info FLW 965 "$label: [llength $held] nets keep their wires as fixed."
+  return $held
+}
+
+# type of a wire's first path
+proc wire_type {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  if {[$decoder next] != $odb::dbWireDecoder_PATH} {
+    error "wire_type: the wire of [[$wire getNet] getName] does not begin with a path"
+  }
+  return [$decoder getWireType]
+}
+
+# fixed nets among those given made ROUTED again
+proc release_wires {nets label} {
+  set released 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [wire_type $wire] eq "FIXED"} {
+      set_wire_type $wire ROUTED
+      incr released
+    }
+  }
+  utl::info FLW 966 "$label: $released fixed nets of [llength $nets] released to the router."
+}
+
+# nets that a violation of the router's report names
+proc nets_in_violations {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach {line sources} [regexp -all -line -inline {^\s*srcs:(.*)$} $text] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "nets_in_violations: no net $name in the database ($report)"
+      }
+      dict set nets $name $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# number of violations in the router's report
+proc violation_count {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  return [llength [regexp -all -line -inline {^\s*violation type:} $text]]
+}
+
+# boxes of the violations in the router's report as {routing level, x1 y1 x2 y2 in database units}
+proc violation_boxes {report} {
+  set tech [ord::get_db_tech]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set boxes {}
+  foreach {line x1 y1 x2 y2 name} [regexp -all -line -inline \
+      {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} $text] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "violation_boxes: no layer $name ($report)"
+    }
+    set level [$layer getRoutingLevel]
+    if {$level == 0} {
+      # a cut layer: the routing layer below it
+      set level [[$layer getLowerLayer] getRoutingLevel]
+    }
+    lappend boxes [list $level {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]]
+  }
+  if {[llength $boxes] != [violation_count $report]} {
+    error "violation_boxes: [llength $boxes] boxes for [violation_count $report] violations in $report"
+  }
+  return $boxes
+}
+
+# fixed nets with a wire segment or via within margin (database units) of one of the boxes, on the
+# box's routing layer or the one above or below it
+proc fixed_nets_near {boxes margin} {
+  global wire_decoder
+  if {![info exists wire_decoder]} {
+    set wire_decoder [odb::dbWireDecoder]
+  }
+  set windows [lmap box $boxes {
+    lassign $box level x1 y1 x2 y2
+    list $level [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+  }]
+  set near {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [wire_type $wire] ne "FIXED"} {
+      continue
+    }
+    $wire_decoder begin $wire
+    set previous {}
+    set level 0
+    set found 0
+    while {!$found} {
+      set opcode [$wire_decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$opcode == $odb::dbWireDecoder_PATH} {
+        set level [[$wire_decoder getLayer] getRoutingLevel]
+        set previous {}
+        continue
+      }
+      set via [expr {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]}]
+      if {!$via && $opcode ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        continue
+      }
+      lassign [$wire_decoder getPoint] x y
+      if {$previous eq ""} {
+        set previous [list $x $y]
+      }
+      lassign $previous px py
+      set sx1 [expr {min($x, $px)}]
+      set sy1 [expr {min($y, $py)}]
+      set sx2 [expr {max($x, $px)}]
+      set sy2 [expr {max($y, $py)}]
+      # a via joins the path's layer to the one that the decoder reports after it
+      set levels [list $level]
+      if {$via} {
+        set level [[$wire_decoder getLayer] getRoutingLevel]
+        lappend levels $level
+      }
+      foreach window $windows {
+        lassign $window window_level wx1 wy1 wx2 wy2
+        if {[lsearch -exact -integer $levels $window_level] < 0
+            && [lsearch -exact -integer $levels [expr {$window_level - 1}]] < 0
+            && [lsearch -exact -integer $levels [expr {$window_level + 1}]] < 0} {
+          continue
+        }
+        if {$sx1 <= $wx2 && $sx2 >= $wx1 && $sy1 <= $wy2 && $sy2 >= $wy1} {
+          set found 1
+          break
+        }
+      }
+      set previous [list $x $y]
+    }
+    if {$found} {
+      lappend near $net
+    }
+  }
+  return $near
+}
+
+# detailed route with the flow's own settings
+# Every kept wire is held fixed, and the router runs its first four iterations (0 to 3). Around
+# fixed wires the count of violations stops falling after that: in a trial on the sign-off run's
+# placed ECO database it went 1,665, 103, 74, 39, then 34 for two iterations more. Released to the
+# router then are the fixed nets that the remaining violations name, and those with a wire within
+# 0.5 um of one, so that it can move kept wires around each violation as it would in a route without
+# fixed wires; of them, those whose wires touch a pin on both sides of a gcell line lose their
+# wires. The router then runs another eight iterations. In a trial that released only the nets
+# named, its count stood at 78 for three iterations. Should violations still remain, every kept
+# net is released and the router runs to its own end, as the ECO did before kept wires were held.
+# A stop with DRT-1231 (a pin without access point) is an error: the pins that the router names are
+# reported with their access state, and nothing is routed again in their place.
+proc eco_route_once {arguments report} {
+  global fixed_route_end_iteration
+  set held [hold_kept_wires "before the detailed route"]
+  set limited $arguments
+  if {[set index [lsearch -exact $limited -droute_end_iter]] >= 0} {
+    set limited [lreplace $limited $index [expr {$index + 1}]]
+  }
+  eco_route_catch [concat $limited [list -droute_end_iter $fixed_route_end_iteration -output_drc $report]]
+  set count [violation_count $report]
+  if {$count} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set released [concat [nets_in_violations $report] \
+                    [fixed_nets_near [violation_boxes $report] [expr {round(0.5 * $units)}]]]
+    utl::info FLW 967 "$count violations remain after the first iterations."
+    release_wires $released "nets in or near the violations"
+    foreach net [pins_reached_across_gcells $released] {
+      odb::dbWire_destroy [$net getWire]
+    }
+    eco_route_catch [concat $limited [list -droute_end_iter 7 -output_drc $report]]
+    set count [violation_count $report]
+  }
+  if {$count} {
+    utl::info FLW 968 "$count violations remain around fixed wires; every kept net is released."
+    release_wires $held "every kept net"
+    eco_route_catch [concat $arguments [list -output_drc $report]]
+  }
+  release_wires $held "after the detailed route"
+}
+
+proc eco_route_catch {arguments} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$arguments} message]
   set log [utl::teeStringEnd]
@@ -383,7 +696,7 @@ proc eco_route_once {arguments} {
 
 # route is 0 where nothing changed: the wires stand, and only antennas are checked and repaired
 proc eco_detailed_route {report {route 1}} {
-  set arguments [list -output_drc $report -verbose 1]
+  set arguments [list -verbose 1]
   foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
                            VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
                            VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
@@ -394,12 +707,12 @@ proc eco_detailed_route {report {route 1}} {
     }
   }
   if {$route} {
-    eco_route_once $arguments
+    eco_route_once $arguments $report
   }
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas
-    eco_route_once $arguments
+    eco_route_once $arguments $report
     incr rounds
   }
   check_antennas

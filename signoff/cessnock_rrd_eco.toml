@@ -55,12 +55,14 @@ model = ["macros/fakeregfile_128x64.sv"]
 figure = "cells_added"
 max = 263
 
-# kept nets with new wires: the 924 whose cells or pins the swaps change, the 9 of the repair after
-# routing, and the 90 and 51 nets that lose their wires before each detailed route because they
-# touch a pin on both sides of a gcell line
+# nets rerouted, as sign-off counts them: new nets and kept nets whose wires changed. The kit
+# update's 1,178 (254 new nets between the split gates and their inverters, and the 924 kept nets of
+# the split gates and of the cells that legalization moved), the 68 that the repair after routing
+# touched in the sign-off run at 9200358 (9 new nets and 59 kept), and the 63 kept nets that the
+# violations left around fixed wires named in the trial of the fixed-wire route (ECO record)
 [[goal]]
 figure = "nets_rerouted"
-max = 1074
+max = 1309
 
 # no more cell area and power than the ECO of release 1.0 (8,979.56 um2, 93.9759 mW)
 [[goal]]
