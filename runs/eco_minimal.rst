@@ -145,6 +145,50 @@ In the sign-off run:
    [INFO FLW-0963] 94 kept nets touch a pin on both sides of a gcell line.
    [INFO DRT-0199]   Number of violations = 3275 / 709 / 620 / 18 / 0       (31 minutes)
 
+Kept wires held fixed
+=====================
+
+Sign-off's ``nets_rerouted`` counts the new nets and the kept nets whose wire geometry changed:
+in the run at 9200358, 263 new nets and 1,390 kept nets whose wire points differ between the start
+and final DEFs make 1,653, against sign-off's 1,655 (``eco_changes.py`` compares each net's DEF text and
+counts 1,413; what differs in the text of the other 23 was not read). The ECO had unrouted
+1,127 kept nets, so the router rewired at least 263 more that it had not been asked to route: in
+search and repair it rips up every net in a worker's box that is not fixed, kept or not.
+
+The router holds a net fixed if the first path of its wire is of type FIXED (it then never rips it
+up, and with fixed nets in the design it searches in incremental rip-up mode instead of ripping up
+all). ``hold_kept_wires`` in ``eco/common.tcl`` gives every kept wire that type before each
+detailed route, and ``release_wires`` gives back ROUTED. ``set_wire_type`` decodes the wire and
+encodes it again with the new path type, and stops with an error if the new encoding differs from
+the old in any word but the paths' type bits. It was seen to fail once: with the encoder made to
+shift each point by 1 nm, it stopped with ``set_wire_type: the wire of net10743 changed in more
+than its type``.
+
+Three attempts at a route that keeps the other wires, each on the placed ECO database of the
+sign-off run at 9200358, with seven threads:
+
+======  ==================================================  ========================================
+trial   what was held and released                          violations after each iteration
+======  ==================================================  ========================================
+A       every kept net fixed to the end, no unrouting of    1,665, 103, 74, 39, 34, 34: stopped by
+        nets across gcell lines                             hand, no DRT-1231
+B       every kept net fixed for iterations 0 to 3; then    1,665, 103, 74, 39; then 78 for three
+        the 63 kept nets that the 39 violations name        iterations: stopped by hand
+        released
+C       as B, and released also every fixed net with a      1,665, 103, 74, 39; then 157, 102, 93:
+        segment or via within 0.5 um of a violation, on     stopped by hand at the session's end,
+        its layer or the next (544 nets of 607 listed; 6    still falling
+        of them lost their wires as nets across a gcell
+        line)
+======  ==================================================  ========================================
+
+Of trial B's 39 violations after four iterations, 29 were shorts, 9 end-of-line keep-outs and one
+a metal spacing; 38 were on M2, and 28 involved a new inverter net (``_kit_n``). A fixed wire
+cannot move out of the way, and the named nets alone were too few for the router to make room.
+The committed route (``eco_route_once``) is trial C with two more steps: the second round ends
+after iteration 7, and if violations remain every kept net is released and the router runs to its
+own end, as the route did before kept wires were held (``FLW-0968`` in the log).
+
 Repair on the routed extraction
 ===============================
 
@@ -192,7 +236,14 @@ Below 15 ps at sign-off (110 endpoints) the session read at most 0.36 ps better.
 difference, +3.9 ps, is covered by the 4 ps margin, so the margin stays. In the sign-off run the largest difference was +7.55 ps, at the same SI pin (session 30.09 ps,
 sign-off 22.54 ps, whose net the post-route route rewired), and below 15 ps at most +0.26 ps; the
 margin that covers every endpoint below 30 ps would be 7.6 ps. The stage still uses 4 ps, which
-is less than that; a run at 8 ps was not made. The
+is less than that; a run at 8 ps was not made.
+
+Part of those differences was the session's own: ``read_timing`` in ``eco/common.tcl`` read the
+SPEF once with both corners loaded, so the fast corner was timed with the slow corner's
+parasitics. On the final database of the sign-off run at 9200358, ``hold_margin.py`` gave session
+minus sign-off from -5.78 to +1.76 ps with one read, and from -0.15 to +0.74 ps (median 0.00 ps,
+worst hold 11.15 ps in both) with ``read_spef -corner`` for each corner, which the script now does.
+What remains is what the route after the repair changes. The
 script exits with an error on a malformed line in either file and on fewer than 20 compared
 endpoints; it was run once on a malformed file and failed.
 
@@ -243,6 +294,14 @@ was not read.
 
 In the development run, with the Vt swaps inside the incremental global route, sign-off counted
 6,990 nets rerouted and the DEFs 7,003 kept nets rewired.
+
+The bound of 1,074 was derived wrongly: it counted kept nets only, while sign-off's figure also
+counts the new nets (above, Kept wires held fixed). ``signoff/cessnock_rrd_eco.toml`` now bounds
+``nets_rerouted`` at 1,309: the kit update's 1,178 nets (254 new nets between the split gates and
+their inverters, and 924 kept nets of the split gates and of the cells that legalization moved),
+the 68 that the post-route repair of the run at 9200358 touched (9 new, 59 kept), and the 63 kept
+nets that the violations left around fixed wires named in trial B. The nets across gcell lines are
+not in it: with kept wires held fixed, the router does not open them.
 
 Against release 1.0
 ===================
