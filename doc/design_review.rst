@@ -263,7 +263,9 @@ to the kit ECO, and cases 11 and 12 to the minimal ECO that followed release 1.0
        route and 50 before its post-route route) and are routed with the changed nets; the
        kit's Vt swaps come before the incremental global route. The router still rewires kept
        nets around its violations, and sign-off counts 1,655 nets rerouted, so the ECO's goal
-       of 1,074 stays open.
+       (1,309) stays open. Holding kept wires fixed stalled at 34 to 64 violations, and its
+       last round, which releases every kept net, stopped with DRT-1231 at acb2b6d because it
+       did not unroute the nets across gcell lines; it now does, not yet run.
      - the minimal ECO's development run: its first route stopped with DRT-1231 on
        ``net10743``, its second routed to no violation; the sign-off run at 9200358: 1,178 nets
        unwired after the swaps, no stop, 1,655 nets rerouted (record of the minimal ECO)

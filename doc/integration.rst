@@ -269,7 +269,7 @@ A minimal ECO that keeps the frozen wires has been built by the scripts that fol
 ECO's own extraction and routes only the nets it changes. It adds 263 cells instead of 1,059,
 with 3 hold buffers instead of 795, keeps the wires of 57,885 nets, and gives +17.6 ps of setup at
 SS and +11.1 ps of hold at FF, 8,898 um2 of cell area and 93.94 mW (estimate). Its sign-off is
-open on one goal of its own: 1,655 nets rerouted against 1,074. It is not released, and the views
+open on one goal of its own: 1,655 nets rerouted against 1,309 (record of the minimal ECO). It is not released, and the views
 and figures for integration are those of release 1.0.
 
 Hand-off views

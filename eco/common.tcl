@@ -649,7 +649,9 @@ proc fixed_nets_near {boxes margin} {
 # fixed wires; of them, those whose wires touch a pin on both sides of a gcell line lose their
 # wires. The router then runs another eight iterations. In a trial that released only the nets
 # named, its count stood at 78 for three iterations. Should violations still remain, every kept
-# net is released and the router runs to its own end, as the ECO did before kept wires were held.
+# net is released, those whose wires touch a pin on both sides of a gcell line lose their wires, and
+# the router runs to its own end, as the ECO did before kept wires were held. Without that unrouting,
+# this last round stopped with DRT-1231 on a kept net in the sign-off run at acb2b6d.
 # A stop with DRT-1231 (a pin without access point) is an error: the pins that the router names are
 # reported with their access state, and nothing is routed again in their place.
 proc eco_route_once {arguments report} {
@@ -676,6 +678,10 @@ proc eco_route_once {arguments report} {
   if {$count} {
     utl::info FLW 968 "$count violations remain around fixed wires; every kept net is released."
     release_wires $held "every kept net"
+    # released nets can be ripped up anywhere, so those across a gcell line lose their wires
+    foreach net [pins_reached_across_gcells $held] {
+      odb::dbWire_destroy [$net getWire]
+    }
     eco_route_catch [concat $arguments [list -output_drc $report]]
   }
   release_wires $held "after the detailed route"

@@ -362,3 +362,42 @@ Weaknesses and what was not run
   new wires take the same shape, so the check removes the same kind of wire each time rather than
   mending it.
 - Setup at SS is +17.6 ps, below release 1.0's +21.0 ps (reason above).
+
+Sign-off run at acb2b6d
+=======================
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a fresh clone of commit acb2b6d, with
+nothing built before it, rebuilt the frozen design and gave ``SIGNOFF PASS cessnock_rrd: 28
+passed`` with figures equal to the recorded ones, and every own check passed: scan shift through
+all 16 chains, the reset X-check, 50,383 cells and the stub latency, and the floorplan check (SLVT
+6.7% of 58,783 cells). The ECO's route with kept wires held fixed then ran as in trial C and
+stopped in its last round:
+
+.. code-block:: text
+
+   [INFO FLW-0965] before the detailed route: 58357 nets keep their wires as fixed.
+   [INFO DRT-0199]   Number of violations = 1665 / 103 / 74 / 39                (about 35 minutes)
+   [INFO FLW-0967] 39 violations remain after the first iterations.
+   [INFO FLW-0966] nets in or near the violations: 544 fixed nets of 607 released to the router.
+   [INFO FLW-0963] 6 of 607 nets touch a pin on both sides of a gcell line.
+   [INFO DRT-0199]   Number of violations = 157 / 102 / 93 / 71 / 71 / 64 / 64 / 64
+   [INFO FLW-0968] 64 violations remain around fixed wires; every kept net is released.
+   [INFO FLW-0966] every kept net: 57813 fixed nets of 58357 released to the router.
+   [INFO DRT-0199]   Number of violations = 681 / 342
+   [ERROR DRT-1231] Pin u_ranker.list_word\[1\]\[88\]$_DFF_P_/SI does not have access point
+   [INFO FLW-0959] u_ranker.list_word\[1\]\[88\]$_DFF_P_/SI: cell SDFHx1_ASAP7_75t_L at
+                   116262,94230 MX, pin access index 1, 1 preferred access points in the
+                   database, net _06903_ with wires
+
+The last round released every kept net without unrouting those that touch a pin across a gcell
+line, the cause of DRT-1231 found above. ``pins_reached_across_gcells`` on that run's placed ECO
+database lists 94 such nets, ``_06903_`` among them. ``eco_route_once`` now unroutes them before
+the last round; that change has not been run. ``make eco`` stopped, so the ECO was not signed
+off in this run, ``--record`` wrote only the frozen rows (unchanged), and release 1.1 is not made.
+
+Three attempts at a route that keeps the other wires have now failed to give an ECO within the
+goal on rerouted nets: the route of 9200358 (kept wires open to the router, 1,655 rerouted),
+trials A and B (stalled around fixed wires), and the fixed route with release of nearby nets
+(trial C and this run: 64 violations left, and the full release stopped). The goal stays open in
+signoff/pending with the best figure, 1,655 nets at 9200358, and release 1.0's ECO stays the
+released layout.

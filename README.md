@@ -43,7 +43,7 @@ and recorded the same figures, with identical DEFs and netlists (`runs/end_to_en
 | mutants, coverage | every mutant caught; 90% lines and branches | 29 of 30 and 20 of 20; 100% and 100% | sign-off of c1b6fb2 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and every own check | sign-off of c1b6fb2 |
 | kit ECO (release 1.0) | every limit on the new extraction, no banned cell | SIGNOFF PASS, 29 checks: 2,641 banned instances to 0; setup +21.0 ps at SS, hold +12.8 ps at FF; SLVT 2.5% of 59,842 cells; IR 1.67% (estimate); 93.98 mW (estimate); DRC 0, LVS pass; outline, pins, macros and stub latency unchanged | ECO sign-off at 1583b35 (`runs/eco_frozen.rst`) |
-| minimal kit ECO (not released) | the same, and its own goals | SIGNOFF OPEN, 28 checks passed, goals open: 263 cells added (goal 263), 1,655 nets rerouted (goal 1,074); setup +17.6 ps at SS, hold +11.1 ps at FF; 8,898.3 um2, 93.94 mW (estimate); 57,885 nets keep their wires | ECO sign-off at 9200358 (`runs/eco_minimal.rst`) |
+| minimal kit ECO (not released) | the same, and its own goals | SIGNOFF OPEN, 28 checks passed, goals open: 263 cells added (goal 263), 1,655 nets rerouted (goal now 1,309, `runs/eco_minimal.rst`); setup +17.6 ps at SS, hold +11.1 ps at FF; 8,898.3 um2, 93.94 mW (estimate); 57,885 nets keep their wires | ECO sign-off at 9200358 (`runs/eco_minimal.rst`) |
 
 Flat timing across a hierarchy does not apply, because the block is one flat level.
 
@@ -52,7 +52,7 @@ wire buffers and repairs hold to the flow's 15 ps, so it adds 795 hold buffers a
 passed sign-off with less than that, and it routes every net from its guides after DRT-1231 stops
 (`runs/eco_frozen.rst`). The minimal ECO that would replace it keeps the frozen wires of 57,885
 nets, adds 263 cells and explains and avoids the DRT-1231 stops, but sign-off counts 1,655 nets
-rerouted against its goal of 1,074, so it is not released (`runs/eco_minimal.rst`). In the frozen design,
+rerouted against its goal of 1,309, so it is not released (`runs/eco_minimal.rst`). In the frozen design,
 three track-store write-data inputs keep 9.8 to 13.0 ps of hold at FF, less than the 25 ps that
 the flow repairs the register files to on its estimates, against a typical-only 50 ps hold. One
 mutant survives, a constant bit of the layer store's write mask that no input at the ports can show
@@ -92,8 +92,14 @@ At 9200358, `make eco-post-route`, `make eco-final` and `make eco-signoff NUM_CO
 SIGNOFF_ARGS=--record` continued from the routed ECO and gave `SIGNOFF OPEN cessnock_rrd_eco: 28
 passed; open: goals`, with every own check passing. It adds 263 cells (3 hold buffers), keeps the
 wires of 57,885 nets, and gives +17.6 ps of setup at SS, +11.1 ps of hold at FF, 8,898.3 um2 and
-93.94 mW (estimate); sign-off counts 1,655 nets rerouted against the goal of 1,074, which stands
-in signoff/pending. `runs/signoff.csv` holds this run's ECO figures (`runs/eco_minimal.rst`).
+93.94 mW (estimate); sign-off counts 1,655 nets rerouted, against a goal first set at 1,074 and
+now derived as 1,309, which stands open in signoff/pending. `runs/signoff.csv` holds this run's
+ECO figures (`runs/eco_minimal.rst`). A later route that holds every kept wire fixed and releases
+only the nets in or near its violations was run in one `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` on a fresh clone of commit acb2b6d: the frozen design passed again
+(`SIGNOFF PASS cessnock_rrd: 28 passed`, every own check), and the ECO route stopped with DRT-1231
+in its last round, which released every kept net without unrouting the nets across gcell lines.
+That round now unroutes them; the change has not been run (`runs/eco_minimal.rst`).
 
 The RTL is frozen at commit 6aa2e53 (`WINDOW_DEPTH` 28). SRAM timing and power rest on the kit's
 typical-only Liberty, so every figure through an SRAM is an estimate.
