@@ -1,5 +1,6 @@
 # procedures that the ECO's sessions share
 set kit_dir $::env(KIT_UPDATE_DIR)
+set eco_dir [file normalize [file dirname [info script]]]
 
 proc report_corners {label} {
   foreach {corner side} {slow max slow min fast min} {
@@ -173,167 +174,6 @@ proc destroy_changed_wires {changed_insts label} {
   return [dict keys $changed_nets]
 }
 
-# kept wires that touch a pin on both sides of a gcell line
-# The router finds the pins of a net that it rips up through the ends of the net's wires, and then
-# looks for the pin's access points inside its worker's box, whose edges lie on gcell lines. Some
-# wires of the frozen route leave a pin's access point along the pin's own metal and cross a gcell
-# line on it: the SE, SI and D pins of the scan flops have M2 shapes up to 1 um long, and a wire
-# from an access point 3 nm west of a gcell line may end on the line, still on the pin. A worker
-# whose box starts at that line holds the wire's end on the pin but no access point of the pin, and
-# the router stops with DRT-1231 (a pin without access point) on a net that the ECO did not touch.
-# Which boxes the router opens depends on where its violations are, so the stop comes and goes with
-# the change. Kept wires are now held fixed, and the router never rips up a fixed net (below); of
-# the kept nets that it is given back after its first iterations, those whose wires touch one pin
-# at points that a gcell line parts lose their wires and are routed from their guides.
-
-# whether a worker's edge can part two points: a gcell line at or between them
-# A point on a gcell line lies in the boxes on both sides of it.
-proc gcell_lines_between {lines a b} {
-  if {$a > $b} {
-    lassign [list $a $b] b a
-  }
-  if {$a == $b} {
-    return 0
-  }
-  foreach line $lines {
-    if {$line >= $a && $line <= $b} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# a point of an instance's master in the block's coordinates
-proc master_to_block {inst px py} {
-  set master [$inst getMaster]
-  lassign [$inst getLocation] x y
-  set width [$master getWidth]
-  set height [$master getHeight]
-  switch [$inst getOrient] {
-    R0 { return [list [expr {$x + $px}] [expr {$y + $py}]] }
-    MX { return [list [expr {$x + $px}] [expr {$y + $height - $py}]] }
-    MY { return [list [expr {$x + $width - $px}] [expr {$y + $py}]] }
-    R180 { return [list [expr {$x + $width - $px}] [expr {$y + $height - $py}]] }
-    default { error "master_to_block: orientation [$inst getOrient] of [$inst getName]" }
-  }
-}
-
-# the pin's shapes as {layer xmin ymin xmax ymax} in the block's coordinates
-proc pin_shapes {iterm} {
-  set inst [$iterm getInst]
-  set shapes {}
-  foreach mpin [[$iterm getMTerm] getMPins] {
-    foreach box [$mpin getGeometry] {
-      set layer [$box getTechLayer]
-      if {$layer eq "NULL"} {
-        continue
-      }
-      lassign [master_to_block $inst [$box xMin] [$box yMin]] x1 y1
-      lassign [master_to_block $inst [$box xMax] [$box yMax]] x2 y2
-      lappend shapes [list [$layer getName] [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
-                        [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
-    }
-  }
-  return $shapes
-}
-
-# ends of paths and vias of a wire as {layer x y}; a via counts on both of its layers
-proc wire_points {wire} {
-  global wire_decoder
-  if {![info exists wire_decoder]} {
-    set wire_decoder [odb::dbWireDecoder]
-  }
-  set decoder $wire_decoder
-  $decoder begin $wire
-  set points {}
-  set layer ""
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-                        $odb::dbWireDecoder_VWIRE]} {
-      set layer [[$decoder getLayer] getName]
-    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      lappend points [list $layer {*}[lrange [$decoder getPoint] 0 1]]
-    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-      set point [lrange [$decoder getPoint] 0 1]
-      lappend points [list $layer {*}$point]
-      set layer [[$decoder getLayer] getName]
-      lappend points [list $layer {*}$point]
-    }
-  }
-  return [lsort -unique $points]
-}
-
-proc pins_reached_across_gcells {candidates} {
-  set block [ord::get_db_block]
-  set grid [$block getGCellGrid]
-  set lines_x [$grid getGridX]
-  set lines_y [$grid getGridY]
-  set nets {}
-  set reported 0
-  foreach net $candidates {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set points [wire_points [$net getWire]]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      }
-      set on_pin {}
-      foreach shape [pin_shapes $iterm] {
-        lassign $shape layer x1 y1 x2 y2
-        foreach point $points {
-          lassign $point point_layer px py
-          if {$point_layer eq $layer && $px >= $x1 && $px <= $x2 && $py >= $y1 && $py <= $y2} {
-            lappend on_pin [list $px $py $layer]
-          }
-        }
-      }
-      if {[llength $on_pin] < 2} {
-        continue
-      }
-      set xs [lsort -integer [lmap point $on_pin {lindex $point 0}]]
-      set ys [lsort -integer [lmap point $on_pin {lindex $point 1}]]
-      if {[gcell_lines_between $lines_x [lindex $xs 0] [lindex $xs end]]
-          || [gcell_lines_between $lines_y [lindex $ys 0] [lindex $ys end]]} {
-        lappend nets $net
-        if {[incr reported] <= 50} {
-          utl::info FLW 962 [format "%s/%s: wire of %s on the pin at %s" [$inst getName] \
-            [[$iterm getMTerm] getName] [$net getName] [join [lsort -unique $on_pin] {; }]]
-        }
-        break
-      }
-    }
-  }
-  set nets [lsort -unique $nets]
-  utl::info FLW 963 "[llength $nets] of [llength $candidates] nets touch a pin on both sides of a gcell line."
-  return $nets
-}
-
-# access state of a pin that the router names
-# swapMaster clears an instance's pin access index and its preferred access points in the database.
-proc report_pin_access {pin} {
-  set block [ord::get_db_block]
-  set split [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    error "no instance for pin $pin in the router's message"
-  }
-  set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-  set net [$iterm getNet]
-  set wired [expr {$net ne "NULL" && [$net getWire] ne "NULL"}]
-  utl::info FLW 959 [format "%s: cell %s at %s %s, pin access index %d, %d preferred access points in the database, net %s %s" \
-    $pin [[$inst getMaster] getName] [join [$inst getLocation] ,] [$inst getOrient] [$inst getPinAccessIdx] \
-    [llength [$iterm getPrefAccessPoints]] [expr {$net eq "NULL" ? "none" : [$net getName]}] \
-    [expr {$wired ? "with wires" : "without wires"}]]
-  return $net
-}
-
 # signal nets of two pins or more that have no wires
 proc report_unwired {label} {
   set unwired 0
@@ -348,171 +188,164 @@ proc report_unwired {label} {
   utl::info FLW 964 "$label: $unwired signal nets without wires."
 }
 
-# instances without a pin access index in the database, by kind
-proc report_access_index {label} {
-  set without 0
-  set with 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    if {[$inst getPinAccessIdx] < 0} {
-      incr without
-    } else {
-      incr with
-    }
-  }
-  utl::info FLW 960 "$label: $with core cells keep a pin access index from the route, $without have none."
-}
-
-# kept wires held fixed
-set fixed_route_end_iteration 3
+# kept wires held as special wires
 # The detailed router rips up and reroutes any net whose wires lie near its violations, kept nets
-# too: in the sign-off run at 9200358 it rewired at least 286 kept nets that the ECO had left
-# alone. A net whose wire is of type FIXED is read by the router as a fixed net, which it routes
-# around and never rips up, and its wires cannot stop it with DRT-1231, since it never looks for
-# the pins of a net that it does not route. Every signal net that has wires when a detailed route
-# starts is made FIXED, and is made ROUTED again when the route ends, so that the database and its
-# DEF keep the wire types of the frozen layout.
+# too: in the sign-off run at 9200358 it rewired at least 286 kept nets that the ECO had left alone.
+# Kept wires made FIXED stalled it (ECO record: 34 to 64 violations left around them), and its last
+# round, with them released, stopped with DRT-1231 on a kept net in the sign-off run at acb2b6d. The
+# router never routes or rips up a special net and reads its shapes as fixed. The changed nets are
+# therefore routed in a session of their own (eco/held_route.tcl), which reads this database from
+# DEF and makes every signal net with wires special, its wire shapes special shapes; the global and
+# detailed routers there route only the nets without wires. Their new wires come back here by name,
+# through a file, and are encoded on this database: no kept wire is read back or touched.
 
-# a wire's opcodes and data, the wire type of its paths left out
-proc wire_words {wire} {
-  set words {}
-  set length [$wire length]
-  for {set index 0} {$index < $length} {incr index} {
-    set opcode [$wire getOpcode $index]
-    if {($opcode & 0x1F) == 0} {
-      set opcode [expr {$opcode & ~0xE0}]
-    }
-    lappend words $opcode [$wire getData $index]
-  }
-  return $words
-}
-
-# the wire encoded again with every path of the given type (FIXED or ROUTED)
-# Opcodes that the frozen and routed databases do not use (junctions, short and virtual paths,
-# terminals, colours) stop it with an error. The new encoding must equal the old one in every
-# word but the paths' wire type, or it stops with an error.
-proc set_wire_type {wire type} {
-  global wire_decoder wire_encoder
-  if {![info exists wire_encoder]} {
-    set wire_encoder [odb::dbWireEncoder]
-  }
-  if {![info exists wire_decoder]} {
-    set wire_decoder [odb::dbWireDecoder]
-  }
-  set before [wire_words $wire]
-  $wire_decoder begin $wire
+# a wire as a list of items that name their layers and vias
+# Opcodes that the router's wires do not use (junctions, short and virtual paths, terminals, colours)
+# stop it with an error.
+proc wire_items {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
   set items {}
   while {1} {
-    set opcode [$wire_decoder next]
+    set opcode [$decoder next]
     if {$opcode == $odb::dbWireDecoder_END_DECODE} {
       break
     } elseif {$opcode == $odb::dbWireDecoder_PATH} {
-      lappend items [list path [$wire_decoder getLayer]]
+      lappend items [list path [[$decoder getLayer] getName] [$decoder getWireType]]
     } elseif {$opcode == $odb::dbWireDecoder_RULE} {
-      lappend items [list rule [$wire_decoder getRule]]
+      # a non-default rule belongs to the path before it
+      set path [lindex $items end]
+      if {[lindex $path 0] ne "path"} {
+        error "wire_items: a rule without its path in the wire of [[$wire getNet] getName]"
+      }
+      lset items end [list {*}$path [[[$decoder getRule] getNonDefaultRule] getName]]
     } elseif {$opcode == $odb::dbWireDecoder_POINT} {
-      lappend items [list point {*}[$wire_decoder getPoint] [$wire_decoder getProperty]]
+      lappend items [list point {*}[$decoder getPoint] [$decoder getProperty]]
     } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      lappend items [list point_ext {*}[$wire_decoder getPoint_ext] [$wire_decoder getProperty]]
+      lappend items [list point_ext {*}[$decoder getPoint_ext] [$decoder getProperty]]
     } elseif {$opcode == $odb::dbWireDecoder_VIA} {
-      lappend items [list via [$wire_decoder getVia]]
+      lappend items [list via [[$decoder getVia] getName]]
     } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
-      lappend items [list tech_via [$wire_decoder getTechVia]]
+      lappend items [list tech_via [[$decoder getTechVia] getName]]
     } elseif {$opcode == $odb::dbWireDecoder_RECT} {
       # a patch's offsets are the four words from the rectangle's own
-      set index [$wire_decoder getJunctionId]
+      set index [$decoder getJunctionId]
       lappend items [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
     } else {
-      error "set_wire_type: opcode $opcode in the wire of [[$wire getNet] getName]"
+      error "wire_items: opcode $opcode in the wire of [[$wire getNet] getName]"
     }
   }
-  $wire_encoder begin $wire
-  set count [llength $items]
-  for {set position 0} {$position < $count} {incr position} {
-    set item [lindex $items $position]
+  return $items
+}
+
+# a wire encoded on a net that has none, from the items of wire_items
+# The items are decoded again from the new wire and must equal those given.
+proc encode_wire_items {net items} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  if {[$net getWire] ne "NULL"} {
+    error "encode_wire_items: [$net getName] already has a wire"
+  }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach item $items {
     switch -- [lindex $item 0] {
       path {
-        set next [lindex $items [expr {$position + 1}]]
-        if {[lindex $next 0] eq "rule"} {
-          $wire_encoder newPath [lindex $item 1] $type [lindex $next 1]
-          incr position
-        } else {
-          $wire_encoder newPath [lindex $item 1] $type
+        lassign $item - name type rule_name
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+          error "encode_wire_items: no layer $name for [$net getName]"
         }
-      }
-      rule {
-        error "set_wire_type: a rule without its path in the wire of [[$wire getNet] getName]"
+        if {$rule_name eq ""} {
+          $encoder newPath $layer $type
+        } else {
+          set rule [$block findNonDefaultRule $rule_name]
+          if {$rule eq "NULL"} {
+            error "encode_wire_items: no non-default rule $rule_name for [$net getName]"
+          }
+          $encoder newPath $layer $type [$rule getLayerRule $layer]
+        }
       }
       point {
         lassign $item - x y property
         if {$property} {
-          $wire_encoder addPoint $x $y $property
+          $encoder addPoint $x $y $property
         } else {
-          $wire_encoder addPoint $x $y
+          $encoder addPoint $x $y
         }
       }
       point_ext {
         lassign $item - x y extension property
         if {$property} {
-          $wire_encoder addPoint $x $y $extension $property
+          $encoder addPoint $x $y $extension $property
         } else {
-          $wire_encoder addPoint $x $y $extension
+          $encoder addPoint $x $y $extension
         }
       }
       via {
-        $wire_encoder addVia [lindex $item 1]
+        set via [$block findVia [lindex $item 1]]
+        if {$via eq "NULL"} {
+          error "encode_wire_items: no via [lindex $item 1] in the block for [$net getName]"
+        }
+        $encoder addVia $via
       }
       tech_via {
-        $wire_encoder addTechVia [lindex $item 1]
+        set via [$tech findVia [lindex $item 1]]
+        if {$via eq "NULL"} {
+          error "encode_wire_items: no technology via [lindex $item 1] for [$net getName]"
+        }
+        $encoder addTechVia $via
       }
       rect {
-        $wire_encoder addRect {*}[lrange $item 1 4]
+        $encoder addRect {*}[lrange $item 1 4]
+      }
+      default {
+        error "encode_wire_items: item [lindex $item 0] for [$net getName]"
       }
     }
   }
-  $wire_encoder end
-  if {[wire_words $wire] ne $before} {
-    error "set_wire_type: the wire of [[$wire getNet] getName] changed in more than its type"
+  $encoder end
+  if {[wire_items $wire] ne $items} {
+    error "encode_wire_items: the wire of [$net getName] differs from the one routed"
   }
 }
 
-# every signal net with wires made FIXED; the nets are returned
-proc hold_kept_wires {label} {
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set_wire_type [$net getWire] FIXED
-    lappend held $net
-  }
-  utl::info FLW 965 "$label: [llength $held] nets keep their wires as fixed."
-  return $held
-}
-
-# type of a wire's first path
-proc wire_type {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  if {[$decoder next] != $odb::dbWireDecoder_PATH} {
-    error "wire_type: the wire of [[$wire getNet] getName] does not begin with a path"
-  }
-  return [$decoder getWireType]
-}
-
-# fixed nets among those given made ROUTED again
-proc release_wires {nets label} {
-  set released 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [wire_type $wire] eq "FIXED"} {
-      set_wire_type $wire ROUTED
-      incr released
+# a net's wire made special: one special shape for each of its shapes, then the wire destroyed
+# The number of shapes is returned. A via's special shape must cover the box of the wire's own.
+proc hold_as_special {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set count 0
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [$shape getBox]
+      set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set placed [odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE]
+        if {[$placed xMin] > [lindex $bounds 0] || [$placed yMin] > [lindex $bounds 1]
+            || [$placed xMax] < [lindex $bounds 2] || [$placed yMax] < [lindex $bounds 3]} {
+          error "hold_as_special: via [$via getName] of [$net getName] at [$point getX] [$point getY] misses its box $bounds"
+        }
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] {*}$bounds NONE
+      }
+      incr count
     }
   }
-  utl::info FLW 966 "$label: $released fixed nets of [llength $nets] released to the router."
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  return $count
 }
 
 # nets that a violation of the router's report names
@@ -542,165 +375,80 @@ proc violation_count {report} {
   return [llength [regexp -all -line -inline {^\s*violation type:} $text]]
 }
 
-# boxes of the violations in the router's report as {routing level, x1 y1 x2 y2 in database units}
-proc violation_boxes {report} {
-  set tech [ord::get_db_tech]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set boxes {}
-  foreach {line x1 y1 x2 y2 name} [regexp -all -line -inline \
-      {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} $text] {
-    set layer [$tech findLayer $name]
-    if {$layer eq "NULL"} {
-      error "violation_boxes: no layer $name ($report)"
-    }
-    set level [$layer getRoutingLevel]
-    if {$level == 0} {
-      # a cut layer: the routing layer below it
-      set level [[$layer getLowerLayer] getRoutingLevel]
-    }
-    lappend boxes [list $level {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]]
-  }
-  if {[llength $boxes] != [violation_count $report]} {
-    error "violation_boxes: [llength $boxes] boxes for [violation_count $report] violations in $report"
-  }
-  return $boxes
-}
-
-# fixed nets with a wire segment or via within margin (database units) of one of the boxes, on the
-# box's routing layer or the one above or below it
-proc fixed_nets_near {boxes margin} {
-  global wire_decoder
-  if {![info exists wire_decoder]} {
-    set wire_decoder [odb::dbWireDecoder]
-  }
-  set windows [lmap box $boxes {
-    lassign $box level x1 y1 x2 y2
-    list $level [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
-  }]
-  set near {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [wire_type $wire] ne "FIXED"} {
-      continue
-    }
-    $wire_decoder begin $wire
-    set previous {}
-    set level 0
-    set found 0
-    while {!$found} {
-      set opcode [$wire_decoder next]
-      if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-        break
+# detailed route of the nets without wires, every kept wire held
+# The database goes to DEF, the session of eco/held_route.tcl routes the nets without wires around
+# the held ones, and their wires are encoded here. Where violations remain, the nets that they name,
+# kept or new, lose their wires and are routed again in the next round, with every other wire held;
+# three rounds at most, and the violations of the last are left to sign-off's checks.
+proc eco_route_held {arguments report} {
+  global eco_dir
+  set block [ord::get_db_block]
+  set stem [file rootname [file tail $report]]
+  for {set round 1} {$round <= 3} {incr round} {
+    set open 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr open
       }
-      if {$opcode == $odb::dbWireDecoder_PATH} {
-        set level [[$wire_decoder getLayer] getRoutingLevel]
-        set previous {}
-        continue
-      }
-      set via [expr {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]}]
-      if {!$via && $opcode ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-        continue
-      }
-      lassign [$wire_decoder getPoint] x y
-      if {$previous eq ""} {
-        set previous [list $x $y]
-      }
-      lassign $previous px py
-      set sx1 [expr {min($x, $px)}]
-      set sy1 [expr {min($y, $py)}]
-      set sx2 [expr {max($x, $px)}]
-      set sy2 [expr {max($y, $py)}]
-      # a via joins the path's layer to the one that the decoder reports after it
-      set levels [list $level]
-      if {$via} {
-        set level [[$wire_decoder getLayer] getRoutingLevel]
-        lappend levels $level
-      }
-      foreach window $windows {
-        lassign $window window_level wx1 wy1 wx2 wy2
-        if {[lsearch -exact -integer $levels $window_level] < 0
-            && [lsearch -exact -integer $levels [expr {$window_level - 1}]] < 0
-            && [lsearch -exact -integer $levels [expr {$window_level + 1}]] < 0} {
-          continue
-        }
-        if {$sx1 <= $wx2 && $sx2 >= $wx1 && $sy1 <= $wy2 && $sy2 >= $wy1} {
-          set found 1
-          break
-        }
-      }
-      set previous [list $x $y]
     }
-    if {$found} {
-      lappend near $net
+    if {!$open} {
+      utl::info FLW 971 "held route: no net without wires; nothing to route."
+      return
     }
-  }
-  return $near
-}
-
-# detailed route with the flow's own settings
-# Every kept wire is held fixed, and the router runs its first four iterations (0 to 3). Around
-# fixed wires the count of violations stops falling after that: in a trial on the sign-off run's
-# placed ECO database it went 1,665, 103, 74, 39, then 34 for two iterations more. Released to the
-# router then are the fixed nets that the remaining violations name, and those with a wire within
-# 0.5 um of one, so that it can move kept wires around each violation as it would in a route without
-# fixed wires; of them, those whose wires touch a pin on both sides of a gcell line lose their
-# wires. The router then runs another eight iterations. In a trial that released only the nets
-# named, its count stood at 78 for three iterations. Should violations still remain, every kept
-# net is released, those whose wires touch a pin on both sides of a gcell line lose their wires, and
-# the router runs to its own end, as the ECO did before kept wires were held. Without that unrouting,
-# this last round stopped with DRT-1231 on a kept net in the sign-off run at acb2b6d.
-# A stop with DRT-1231 (a pin without access point) is an error: the pins that the router names are
-# reported with their access state, and nothing is routed again in their place.
-proc eco_route_once {arguments report} {
-  global fixed_route_end_iteration
-  set held [hold_kept_wires "before the detailed route"]
-  set limited $arguments
-  if {[set index [lsearch -exact $limited -droute_end_iter]] >= 0} {
-    set limited [lreplace $limited $index [expr {$index + 1}]]
-  }
-  eco_route_catch [concat $limited [list -droute_end_iter $fixed_route_end_iteration -output_drc $report]]
-  set count [violation_count $report]
-  if {$count} {
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
-    set released [concat [nets_in_violations $report] \
-                    [fixed_nets_near [violation_boxes $report] [expr {round(0.5 * $units)}]]]
-    utl::info FLW 967 "$count violations remain after the first iterations."
-    release_wires $released "nets in or near the violations"
-    foreach net [pins_reached_across_gcells $released] {
-      odb::dbWire_destroy [$net getWire]
+    set def $::env(RESULTS_DIR)/${stem}_held_$round.def
+    set wires $::env(RESULTS_DIR)/${stem}_held_$round.wires
+    set log $::env(LOG_DIR)/${stem}_held_$round.log
+    file delete -force $wires $report
+    write_def $def
+    utl::info FLW 972 "held route, round $round: $open nets without wires; session log [file tail $log]."
+    set ::env(HELD_ROUTE_DEF) $def
+    set ::env(HELD_ROUTE_WIRES) $wires
+    set ::env(HELD_ROUTE_DRC) $report
+    set ::env(HELD_ROUTE_ARGS) $arguments
+    if {[catch {exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) $eco_dir/held_route.tcl >& $log} message]} {
+      set channel [open $log]
+      set text [read $channel]
+      close $channel
+      foreach line [regexp -all -line -inline {^.*(ERROR|Pin \S+ does not have access point).*$} $text] {
+        puts $line
+      }
+      error "held route, round $round: the routing session failed ($message); see [file tail $log]"
     }
-    eco_route_catch [concat $limited [list -droute_end_iter 7 -output_drc $report]]
+    set channel [open $wires]
+    set routed 0
+    while {[gets $channel line] >= 0} {
+      lassign $line name items
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "held route: no net $name in the database"
+      }
+      encode_wire_items $net $items
+      incr routed
+    }
+    close $channel
+    file delete $def
     set count [violation_count $report]
-  }
-  if {$count} {
-    utl::info FLW 968 "$count violations remain around fixed wires; every kept net is released."
-    release_wires $held "every kept net"
-    # released nets can be ripped up anywhere, so those across a gcell line lose their wires
-    foreach net [pins_reached_across_gcells $held] {
-      odb::dbWire_destroy [$net getWire]
+    utl::info FLW 973 "held route, round $round: $routed nets routed, $count violations."
+    if {!$count} {
+      return
     }
-    eco_route_catch [concat $arguments [list -output_drc $report]]
+    if {$round == 3} {
+      utl::warn FLW 974 "held route: $count violations remain after three rounds; sign-off's checks judge them."
+      return
+    }
+    set named [nets_in_violations $report]
+    foreach net $named {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 975 "held route: the [llength $named] nets that the violations name lose their wires."
   }
-  release_wires $held "after the detailed route"
-}
-
-proc eco_route_catch {arguments} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$arguments} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    return
-  }
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-    report_pin_access $pin
-  }
-  error $message
 }
 
 # route is 0 where nothing changed: the wires stand, and only antennas are checked and repaired
+# A diode that antenna repair adds changes its net's pins, and that net loses its wires.
 proc eco_detailed_route {report {route 1}} {
   set arguments [list -verbose 1]
   foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
@@ -713,12 +461,29 @@ proc eco_detailed_route {report {route 1}} {
     }
   }
   if {$route} {
-    eco_route_once $arguments $report
+    eco_route_held $arguments $report
   }
+  set block [ord::get_db_block]
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
+    set before [dict create]
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set before [$net getName] [net_pins $net]
+      }
+    }
     repair_antennas
-    eco_route_once $arguments $report
+    set changed 0
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {![$net isSpecial] && (![dict exists $before $name] || [dict get $before $name] ne [net_pins $net])
+          && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+      }
+    }
+    utl::info FLW 976 "antenna repair: $changed nets with new diodes lose their wires."
+    eco_route_held $arguments $report
     incr rounds
   }
   check_antennas
