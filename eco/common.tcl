@@ -379,12 +379,24 @@ proc violation_count {report} {
 # The database goes to DEF, the session of eco/held_route.tcl routes the nets without wires around
 # the held ones, and their wires are encoded here. Where violations remain, the nets that they name,
 # kept or new, lose their wires and are routed again in the next round, with every other wire held;
-# three rounds at most, and the violations of the last are left to sign-off's checks.
+# four rounds at most, and the violations of the last are left to sign-off's checks.
+# Each round ends after the router's iteration 6, its last on guide tiles. Around held wires the
+# count stops falling there: in the first trial on the full block, 1,549, 236, 172, 61, 46, 42 and
+# 42 violations after iterations 0 to 6 (all on M2: shorts, end-of-line keep-outs and spacing
+# between new wires and held ones), then 28 for two stubborn-tile iterations of four minutes each,
+# in which the session grew to 33 GB. A violation against a held wire clears only once that wire's
+# net is routed again, which the next round does.
 proc eco_route_held {arguments report} {
   global eco_dir
   set block [ord::get_db_block]
   set stem [file rootname [file tail $report]]
-  for {set round 1} {$round <= 3} {incr round} {
+  set limited $arguments
+  if {[set index [lsearch -exact $limited -droute_end_iter]] >= 0} {
+    set limited [lreplace $limited $index [expr {$index + 1}]]
+  }
+  lappend limited -droute_end_iter 6
+  set rounds 4
+  for {set round 1} {$round <= $rounds} {incr round} {
     set open 0
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
@@ -405,7 +417,7 @@ proc eco_route_held {arguments report} {
     set ::env(HELD_ROUTE_DEF) $def
     set ::env(HELD_ROUTE_WIRES) $wires
     set ::env(HELD_ROUTE_DRC) $report
-    set ::env(HELD_ROUTE_ARGS) $arguments
+    set ::env(HELD_ROUTE_ARGS) $limited
     if {[catch {exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) $eco_dir/held_route.tcl >& $log} message]} {
       set channel [open $log]
       set text [read $channel]
@@ -433,8 +445,8 @@ proc eco_route_held {arguments report} {
     if {!$count} {
       return
     }
-    if {$round == 3} {
-      utl::warn FLW 974 "held route: $count violations remain after three rounds; sign-off's checks judge them."
+    if {$round == $rounds} {
+      utl::warn FLW 974 "held route: $count violations remain after $rounds rounds; sign-off's checks judge them."
       return
     }
     set named [nets_in_violations $report]
