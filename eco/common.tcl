@@ -188,16 +188,19 @@ proc report_unwired {label} {
   utl::info FLW 964 "$label: $unwired signal nets without wires."
 }
 
-# kept wires held as special wires
+# kept wires held in a routing session of their own
 # The detailed router rips up and reroutes any net whose wires lie near its violations, kept nets
 # too: in the sign-off run at 9200358 it rewired at least 286 kept nets that the ECO had left alone.
-# Kept wires made FIXED stalled it (ECO record: 34 to 64 violations left around them), and its last
-# round, with them released, stopped with DRT-1231 on a kept net in the sign-off run at acb2b6d. The
-# router never routes or rips up a special net and reads its shapes as fixed. The changed nets are
-# therefore routed in a session of their own (eco/held_route.tcl), which reads this database from
-# DEF and makes every signal net with wires special, its wire shapes special shapes; the global and
-# detailed routers there route only the nets without wires. Their new wires come back here by name,
-# through a file, and are encoded on this database: no kept wire is read back or touched.
+# Kept wires made FIXED in the ECO's own session stalled it (ECO record: 34 to 64 violations left
+# around them), and its last round, with them released, stopped with DRT-1231 on a kept net in the
+# sign-off run at acb2b6d. The changed nets are therefore routed in a session of their own
+# (eco/held_route.tcl), which reads this database from DEF with every kept wire FIXED; the global
+# router there routes only the nets without wires, and the detailed router routes them around the
+# fixed wires. Their new wires come back here by name, through a file, and are encoded on this
+# database. Kept wires held as special wires instead (commit c8275e3) routed with no violation in
+# the router's own count, but sign-off's routing check then found 257 corner-spacing and
+# end-of-line violations, each between a net routed so and another wire: the router did not hold
+# the new wires to those rules against special shapes (ECO record).
 
 # a wire as a list of items that name their layers and vias
 # Opcodes that the router's wires do not use (junctions, short and virtual paths, terminals, colours)
@@ -311,43 +314,6 @@ proc encode_wire_items {net items} {
   }
 }
 
-# a net's wire made special: one special shape for each of its shapes, then the wire destroyed
-# The number of shapes is returned. A via's special shape must cover the box of the wire's own.
-proc hold_as_special {net} {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  set count 0
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      set box [$shape getBox]
-      set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if {[$shape isVia]} {
-        set point [$path_shape cget -point]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set placed [odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE]
-        if {[$placed xMin] > [lindex $bounds 0] || [$placed yMin] > [lindex $bounds 1]
-            || [$placed xMax] < [lindex $bounds 2] || [$placed yMax] < [lindex $bounds 3]} {
-          error "hold_as_special: via [$via getName] of [$net getName] at [$point getX] [$point getY] misses its box $bounds"
-        }
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] {*}$bounds NONE
-      }
-      incr count
-    }
-  }
-  odb::dbWire_destroy $wire
-  $net setSpecial
-  return $count
-}
-
 # nets that a violation of the router's report names
 proc nets_in_violations {report} {
   set block [ord::get_db_block]
@@ -429,19 +395,29 @@ proc eco_route_held {arguments report} {
     }
     set channel [open $wires]
     set routed 0
+    set moved 0
     while {[gets $channel line] >= 0} {
-      lassign $line name items
+      lassign $line name items kind
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         error "held route: no net $name in the database"
       }
-      encode_wire_items $net $items
+      if {$kind eq "kept"} {
+        # a kept wire that the router changed all the same
+        odb::dbWire_destroy [$net getWire]
+        incr moved
+      } elseif {$kind ne "new"} {
+        error "held route: net $name of kind '$kind' in [file tail $wires]"
+      }
+      if {[llength $items]} {
+        encode_wire_items $net $items
+      }
       incr routed
     }
     close $channel
     file delete $def
     set count [violation_count $report]
-    utl::info FLW 973 "held route, round $round: $routed nets routed, $count violations."
+    utl::info FLW 973 "held route, round $round: $routed nets routed, $moved of them kept nets whose wires the router changed, $count violations."
     if {!$count} {
       return
     }

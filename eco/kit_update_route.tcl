@@ -8,8 +8,8 @@ source $kit_dir/set_rc.tcl
 # detailed route of the changed nets
 # The swaps keep every wire: a Vt swap keeps the cell's layout and pins. Only the nets of the split
 # gates, their inverters and the cells that legalization moved lost their wires in eco/kit_update.tcl.
-# Those are routed in a session of their own with every other wire held as a special wire
-# (eco_route_held), and their new wires are encoded on this database.
+# Those are routed in a session of their own with every other wire held fixed (eco_route_held), and
+# their new wires are encoded on this database.
 eco_detailed_route $::env(REPORTS_DIR)/eco_2_route_drc.rpt
 report_unwired "after the route"
 
