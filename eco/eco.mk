@@ -15,7 +15,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco \
   RCX_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules \
   LAYER_PARASITICS_FILE=$(KIT_UPDATE_DIR)/set_rc.tcl
 
-.PHONY: eco eco-swap eco-route eco-post-route eco-final eco-signoff
+.PHONY: eco eco-swap eco-route eco-post-route eco-route-fix eco-final eco-signoff
 
 # Each step writes its database before any extraction: extraction drops the router's patch wires
 # from the database it runs on, so parasitics come from sessions of their own (eco/extract.tcl).
@@ -23,6 +23,7 @@ eco:
 	$(MAKE) --no-print-directory eco-swap
 	$(MAKE) --no-print-directory eco-route
 	$(MAKE) --no-print-directory eco-post-route
+	$(MAKE) --no-print-directory eco-route-fix
 	$(MAKE) --no-print-directory eco-final
 
 # swaps of the banned cells, with no timing repair before routing
@@ -41,6 +42,10 @@ eco-post-route:
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/extract.tcl RUN_LOG_NAME_STEM=eco_3_extract \
 	  ECO_EXTRACT_DB=$(ECO_RESULTS)/eco_routed.odb ECO_EXTRACT_SPEF=$(ECO_RESULTS)/eco_routed.spef
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/post_route.tcl RUN_LOG_NAME_STEM=eco_4_post_route
+
+# route again of the nets of the last violations that sign-off found (eco/route_fix_nets.txt)
+eco-route-fix:
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/route_fix.tcl RUN_LOG_NAME_STEM=eco_5_route_fix
 
 # final report, DEF, netlist and GDS from the flow's own steps
 eco-final:
