@@ -244,10 +244,10 @@ to the kit ECO, and cases 11 and 12 to the minimal ECO that followed release 1.0
        extraction, Vt swaps first, and buffers hold only below 4 ps (the register files' 10 ps on
        top), a margin that covered the largest difference, +3.9 ps, between the stage's hold
        slack and sign-off's at 7,322 endpoints within 30 ps of the bar in the development run.
-     - the minimal ECO's runs: 3 hold buffers and 263 added cells in each, hold +11.1 ps at FF
-       at sign-off at 9200358. The sign-off run's comparison gave +7.55 ps, above the 4 ps
-       margin, at an endpoint 22.5 ps from the bar; a run at 8 ps is still to run (record of the
-       minimal ECO)
+     - the minimal ECO's runs: 3 hold buffers and 263 added cells at 9200358, whose comparison
+       gave +7.55 ps at a net that the post-route route rewired; 1 hold buffer and 261 added
+       cells at c64bc04, whose comparison gave at most +1.62 ps with every kept wire held (record
+       of the minimal ECO)
    * - 12
      - Release 1.0's ECO routed every signal net again from its guides, 32,545 nets rewired,
        because a route that kept the other wires stopped with DRT-1231 on nets that the ECO
@@ -258,17 +258,17 @@ to the kit ECO, and cases 11 and 12 to the minimal ECO that followed release 1.0
        global route made it remove the wires of every net of each swapped cell (7,862 nets
        unwired instead of 924).
      - serious
-     - Before each detailed route, the nets whose wires touch one pin at points that a gcell
-       line parts lose their wires (96 in the frozen database, 94 before the minimal ECO's
-       route and 50 before its post-route route) and are routed with the changed nets; the
-       kit's Vt swaps come before the incremental global route. The router still rewires kept
-       nets around its violations, and sign-off counts 1,655 nets rerouted, so the ECO's goal
-       (1,309) stays open. Holding kept wires fixed stalled at 34 to 64 violations, and its
-       last round, which releases every kept net, stopped with DRT-1231 at acb2b6d because it
-       did not unroute the nets across gcell lines; it now does, not yet run.
-     - the minimal ECO's development run: its first route stopped with DRT-1231 on
-       ``net10743``, its second routed to no violation; the sign-off run at 9200358: 1,178 nets
-       unwired after the swaps, no stop, 1,655 nets rerouted (record of the minimal ECO)
+     - The kit's Vt swaps come before the incremental global route. The changed nets are
+       routed in a session of their own, read from DEF with every kept wire FIXED, so that the
+       router neither rips up a kept net nor looks for its pins; nets named in remaining
+       violations are routed again in further rounds, and the two nets of the one violation
+       that sign-off's routing check found after that are routed again in a step of their own.
+       Holding kept wires as special wires instead left 257 corner-spacing and end-of-line
+       violations that the router had not counted.
+     - the sign-off runs at c8275e3 (special wires: 1,255 nets rerouted, routing failed),
+       c64bc04 (fixed wires: 1,247 nets rerouted, one routing violation) and 3716c6b (28 checks passed, every
+       goal met, 1,248 nets rerouted; ``SIGNOFF PASS`` with ``--release`` once the stale pending
+       row was removed) (record of the minimal ECO)
 
 Checks of the project's own
 ===========================
@@ -309,8 +309,8 @@ Checks of the project's own
        and the margin that covers the largest difference (case 11). Exits with an error on a
        malformed line, a sign-off file without hold rows, or fewer than 20 compared endpoints;
        seen failing on a malformed file.
-     - the minimal ECO's development run (largest difference +3.9 ps) and sign-off run
-       (+7.55 ps)
+     - the minimal ECO's development run (largest difference +3.9 ps), its sign-off run at
+       9200358 (+7.55 ps) and the held route at c64bc04 (+1.62 ps)
    * - early sign-off run
      - Constraints, constrained endpoints, exceptions and taps in every mode and corner.
      - first placed run, depth 28, in CI

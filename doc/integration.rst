@@ -264,18 +264,20 @@ the same 1.67% of static IR drop. Cell area grew from 8,874 to 8,980 um2 and the
 from 93.65 to 93.98 mW. The ECO record gives the steps and their figures. This ECO database is
 the released layout, release 1.0 (commit 1ce6614).
 
-A minimal ECO that keeps the frozen wires has been built by the scripts that follow release 1.0
-(the record of the minimal ECO). It makes the same swaps and splits, repairs only on the routed
-ECO's own extraction and routes only the nets it changes. It adds 263 cells instead of 1,059,
-with 3 hold buffers instead of 795, keeps the wires of 57,885 nets, and gives +17.6 ps of setup at
-SS and +11.1 ps of hold at FF, 8,898 um2 of cell area and 93.94 mW (estimate). Its sign-off is
-open on one goal of its own: 1,655 nets rerouted against 1,309 (record of the minimal ECO). It is not released, and the views
-and figures for integration are those of release 1.0.
+A minimal ECO that keeps the frozen wires is built by the scripts that follow release 1.0 (the
+record of the minimal ECO). It makes the same swaps and splits, repairs only on the routed ECO's
+own extraction, and routes only the nets it changes, in a session of their own in which every
+other wire is held fixed. Its sign-off at 3716c6b gave ``SIGNOFF FAIL cessnock_rrd_eco: 28 passed; failed: goals``, every own check passing, whose only failure was the pending row on rerouted nets, which sign-off asked to be removed; with the row removed (1194802), ``signoff run --release`` gave ``SIGNOFF PASS cessnock_rrd_eco: 30 passed``: it adds 261 cells instead
+of 1,059, with 1 hold buffer instead of 795, reroutes 1,248 nets against its goal of 1,309 while
+58,310 nets keep their wires, and gives +17.8 ps of setup at SS and +11.8 ps of hold at FF,
+8,898.1 um2 of cell area and 93.95 mW (estimate). It is release 1.1 (commit 1194802), whose hand-off views
+were built from that database and checked (CESSNOCK-RRD hand-off views, Source).
 
 Hand-off views
 ==============
 
-The hand-off views are those of the released ECO database (release 1.0): GDS, LEF abstract, Liberty
+The hand-off views are those of the released ECO database (release 1.1; release 1.0's are built
+from commit 1ce6614): GDS, LEF abstract, Liberty
 timing models at SS, TT and FF, netlists with and without supplies, SPEF, and the SDC of each mode.
 ``make views`` writes them from a routed database, and the CESSNOCK-RRD hand-off views document
 gives each view, how it is made and what it leaves out. The timing models cover the functional mode

@@ -31,9 +31,22 @@ and build folders are left out.
 
 The views are not committed; ``make views`` rebuilds them from the ECO database. From the
 commits that follow release 1.0, ``make eco`` builds the minimal ECO (the record of the minimal
-ECO), which is not released, so ``make views`` there describes that database and not release 1.0's.
-The views of release 1.0 come from a checkout of commit 1ce6614, whose ``make eco`` built the
-released database. No views of the minimal ECO were built or checked.
+ECO), so ``make views`` there describes that database and not release 1.0's. The views of release
+1.0 come from a checkout of commit 1ce6614, whose ``make eco`` built the released database.
+
+The views of the minimal ECO were written by ``make -j3 views`` from the ECO database that
+sign-off passed at 3716c6b, in the checkout of that run with its checkout at 1194802, and ``make
+check-views`` printed 44 PASS lines and no FAIL. Its summary lines:
+
+.. code-block:: text
+
+   SS: trk_data[0] from clk 461.7 ps; road_data[0] setup clk -16.5 ps, hold clk 119.7 ps
+   TT: trk_data[0] from clk 331.9 ps; road_data[0] setup clk -34.3 ps, hold clk 101.2 ps
+   FF: trk_data[0] from clk 258.4 ps; road_data[0] setup clk -40.0 ps, hold clk 89.7 ps
+
+These differ from release 1.0's by 0.6 ps or less at the ports shown; the rest of this document
+describes views of either database. The timing models are written in a session for each corner (above, the
+``make`` recipe), so the fast model carries the fast clock-to-output.
 
 Views
 =====

@@ -11,15 +11,21 @@ DRT-1231. The minimal ECO keeps the frozen routing wherever the kit update does 
   incremental global route, and the 254 three-group splits inside it, with no timing repair. A Vt
   swap keeps the cell's layout and pins, so its wires stay. Only the split gates and their
   inverters are legalized; their nets lose their wires.
-- ``make eco-route`` (``eco/kit_update_route.tcl``): a detailed route of the nets without wires,
-  every other wire kept. Before it, the nets whose wires touch a pin on both sides of a gcell line
-  lose their wires as well (the cause of DRT-1231, below).
+- ``make eco-route`` (``eco/kit_update_route.tcl``): a detailed route of the nets without wires in
+  a session of its own, every other wire held there as a special wire that the router cannot move
+  (below, Kept wires held as special wires). Earlier versions routed in the ECO's own session
+  (below, DRT-1231 and Kept wires held fixed).
 - ``make eco-post-route`` (``eco/post_route.tcl``): repair on the routed ECO's own extraction, in
   the order that changes least: Vt swaps (before the incremental global route), then design-rule
   repair, Vt swaps with sizing, buffering only if setup is still short, and hold buffers only
   under a margin that is measured below; then the route of what repair changed, every other wire
-  kept.
+  held in the same way.
+- ``make eco-route-fix`` (``eco/route_fix.tcl``): the nets of the one violation that sign-off's
+  routing check found after the held route are routed again, every other wire held.
 - ``make eco-final`` and ``make eco-signoff`` as before.
+
+Release 1.1 is the ECO of the sign-off run at 3716c6b (below, Route fix and sign-off at 3716c6b,
+and Against release 1.0). The sections between record the runs and attempts before it.
 
 Runs
 ====
@@ -135,7 +141,9 @@ The fix removes the cause: before each detailed route, ``pins_reached_across_gce
 that a gcell line parts (a point on the line counts on both sides). The router's own new wires of
 those nets come back in the same shape, so the check runs before every detailed route. The
 development run's second route then ran through (90 nets, 9,215, 968, 679, 15, 1 and 0
-violations), and so did every route since; the full route from the guides was not needed.
+violations), and so did every route since; the full route from the guides was not needed. The
+route with kept wires held as special wires (below) routes no kept net, so this unrouting was
+taken out with it at ca29f5c.
 
 In the sign-off run:
 
@@ -306,29 +314,30 @@ not in it: with kept wires held fixed, the router does not open them.
 Against release 1.0
 ===================
 
-===============================  =========================  ===========================
-figure                           release 1.0 ECO            minimal ECO
-                                 (1583b35, b95715d)         (sign-off run, 9200358)
-===============================  =========================  ===========================
-banned instances                 0                          0
-cells added                      1,059                      263
-of which hold buffers            795                        3
-cells removed                    0                          0
-cells resized or swapped         2,646                      2,657
-cells moved                      149                        147
-nets rerouted (sign-off)         32,545                     1,655
-kept nets with unchanged wires   25,110                     57,885
-wire length                      388,381 um                 387,403 um
-standard-cell area               8,979.6 um2                8,898.3 um2
-power (estimate)                 93.98 mW                   93.94 mW
-setup, SS                        +21.0 ps                   +17.6 ps
-hold, FF                         +12.8 ps                   +11.1 ps
-hold, SS                         +32.0 ps                   +30.0 ps
-static IR drop                   1.67%                      1.67% (estimate)
-SLVT share                       2.5% of 59,842             2.6% of 59,046
-DRC, LVS                         0, pass                    0, pass
-route time (route, post-route)   58 + 49 min                36 + 32 min
-===============================  =========================  ===========================
+===============================  =========================  ===========================  ============================
+figure                           release 1.0 ECO            minimal ECO                  minimal ECO, held route
+                                 (1583b35, b95715d)         (sign-off run, 9200358)      (sign-off run, 3716c6b)
+===============================  =========================  ===========================  ============================
+banned instances                 0                          0                            0
+cells added                      1,059                      263                          261
+of which hold buffers            795                        3                            1
+cells removed                    0                          0                            0
+cells resized or swapped         2,646                      2,657                        2,658
+cells moved                      149                        147                          147
+nets rerouted (sign-off)         32,545                     1,655                        1,248
+kept nets with unchanged wires   25,110                     57,885                       58,310
+wire length                      388,381 um                 387,403 um                   387,445 um
+standard-cell area               8,979.6 um2                8,898.3 um2                  8,898.1 um2
+power (estimate)                 93.98 mW                   93.94 mW                     93.95 mW
+setup, SS                        +21.0 ps                   +17.6 ps                     +17.8 ps
+setup, FF                        not read                   not read                     +273.6 ps
+hold, FF                         +12.8 ps                   +11.1 ps                     +11.8 ps
+hold, SS                         +32.0 ps                   +30.0 ps                     +31.0 ps
+static IR drop                   1.67%                      1.67% (estimate)             1.67% (estimate)
+SLVT share                       2.5% of 59,842             2.6% of 59,046               2.6% of 59,044
+DRC, LVS                         0, pass                    0, pass                      0, pass
+route time (route, post-route)   58 + 49 min                36 + 32 min                  66 + 26 (+ 25 fix) min
+===============================  =========================  ===========================  ============================
 
 The kept-net count of release 1.0 is ``eco_changes.py``'s 59,298 start nets less its 34,188
 rewired. Setup moved from +21.0 to +17.6 ps: release 1.0 repaired setup before routing to a 20 ps
@@ -341,10 +350,14 @@ kit's extraction and +2.7 ps on the new one. Hold at FF moved from +12.8 to +11.
    :width: 480
    :alt: routed layout of the minimal ECO, M2 to M7
 
-The picture is the sign-off run's ECO GDS drawn by ``scripts/layout_picture.py``.
+The picture is the ECO GDS of the sign-off run at 3716c6b drawn by ``scripts/layout_picture.py``
+(it showed the 9200358 run's before). Setup and hold at SS and FF in the last column are the worst
+slacks of sign-off's timing tables of the func mode at each corner; setup at FF was not read for
+the other two. The held route's route time is about twice the open route's at 9200358, since
+around fixed wires each round's first two iterations visit the whole die.
 
-Weaknesses and what was not run
-===============================
+Weaknesses of the run at 9200358
+================================
 
 - The goal on rerouted nets is missed: 1,655 against 1,074. Two causes were found and one removed
   (the Vt swaps inside the incremental global route); the other, the router rewiring kept nets
@@ -401,3 +414,203 @@ trials A and B (stalled around fixed wires), and the fixed route with release of
 (trial C and this run: 64 violations left, and the full release stopped). The goal stays open in
 signoff/pending with the best figure, 1,655 nets at 9200358, and release 1.0's ECO stays the
 released layout.
+
+Kept wires held in a session of their own
+=========================================
+
+The third attempt routes the changed nets in a session of their own, in which the kept wires are
+held where the router cannot move them. ``eco_route_held`` in ``eco/common.tcl`` writes the ECO
+database as DEF and starts that session (``eco/held_route.tcl``), which reads the kit's LEFs and
+the DEF. The global router there routes the nets without wires, the detailed router follows their
+guides with the flow's own settings for seven iterations (0 to 6), and the session writes each
+routed net's wire as a list of layer names, points, via names and patches (``wire_items``). Back
+in the ECO's session, ``encode_wire_items`` encodes each on its net, which must have no wire,
+decodes the new wire again and stops with an error if it differs from the list; it was seen to
+fail on a list that named a via and a layer that the technology does not have. Where violations
+remain, every net that they name, kept or new, loses its wire, and the next round routes it again
+with everything else held, four rounds at most.
+
+Held as special wires (c8275e3)
+-------------------------------
+
+The first version held each kept net as a special net: the router never routes or rips up one and
+reads its shapes as fixed. The session gave every signal net with wires a special wire with one
+special shape for each shape of its wire, from OpenDB's wire path iterator, and was read from DEF
+because a net made special in a session read from an ``.odb`` stopped OpenROAD (sign-off tool's
+help, closing, ECOs). On the flow's own small example block for this kit, routed by the stock
+flow, with every fifteenth signal net's wire destroyed (28 of 431), one round routed the 28 nets
+with no violation after its second iteration; none of the 403 held wires changed, item for item,
+and the router's ``check_drc`` listed the same 5 violations before the cut and after the route.
+That test is not part of the repository.
+
+On the full block, the first trial at ca29f5c ran the router to its own end. Its count went 1,549,
+236, 172, 61, 46, 42 and 42 after iterations 0 to 6, every violation on M2 (shorts, end-of-line
+keep-outs and metal spacing between new and held wires), then stood at 28 through two
+stubborn-tile iterations of four minutes each, in which the session grew to 33 GB; it was stopped
+by hand. Commit c8275e3 ends each round after iteration 6. ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record`` on a fresh clone of ca29f5c had rebuilt the frozen design and passed it
+(``SIGNOFF PASS cessnock_rrd: 28 passed``, every own check passed); the same checkout, moved to
+c8275e3, which changes only files under ``eco/``, ran ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record`` again, which redid the flow's final report and passed the frozen design
+again without rebuilding it, and then ran the ECO:
+
+.. code-block:: text
+
+   [INFO FLW-0951] kit update: 508 cells new, resized or moved; 1178 nets changed, 924 of them lose their wires.
+   [INFO FLW-0973] held route, round 1: 1178 nets routed, 42 violations.
+   [INFO FLW-0975] held route: the 54 nets that the violations name lose their wires.
+   [INFO FLW-0973] held route, round 2: 54 nets routed, 1 violations.
+   [INFO FLW-0975] held route: the 2 nets that the violations name lose their wires.
+   [INFO FLW-0973] held route, round 3: 2 nets routed, 0 violations.
+   ...                                                                  (post-route repair: 23 Vt swaps,
+   [INFO FLW-0973] held route, round 1: 78 nets routed, 0 violations.    6 slew buffers, 1 hold buffer)
+
+The route step took 15 minutes and the post-route step 9, against 36 and 32 at 9200358. Sign-off
+gave ``SIGNOFF FAIL cessnock_rrd_eco (not signed off): 26 passed; failed: routing, drc, goals``:
+
+- ``routing``: 257 violations, 243 of them corner spacing (78 on M2, 162 on M3, 3 on M4) and 14
+  end-of-line rules (M2, M3, M5). Each names two nets; in 247 one of them was routed in the held
+  sessions and the other is a held wire, and in 10 both were routed, in different rounds or steps.
+- ``drc``: 16 M2.S.6 and 42 M3.S.6 markers (corner-to-corner spacing) in the 39 windows drawn.
+- ``goals``: every goal held (261 cells added, 1,255 nets rerouted against 1,309, 8,898.1 um2,
+  93.947 mW), and sign-off asked for the pending row on rerouted nets to be removed.
+
+Setup was +13.6 ps at SS and hold +11.4 ps at FF. The router had counted none of those 257
+violations: it did not hold the new wires to the corner-spacing and end-of-line rules against
+special shapes as it does against another net's wire. The router's full ``check_drc`` on the
+routed ECO database, tried as an in-flow check, was killed by the kernel at 46 GB.
+
+Held as fixed wires (c64bc04)
+-----------------------------
+
+The session now reads every kept wire as regular wiring of type FIXED (the DEF's NETS section
+rewritten from ``+ ROUTED`` to ``+ FIXED``), which the detailed router routes around and does not
+rip up, while checking the new wires against it as against any net's wire. The session compares
+every kept wire after the route with the wire that it read, and writes any that changed too;
+``eco_route_held`` then puts it in place of the database's own and counts it. On the example
+block, the 28 cut nets routed with no violation and no held wire changed.
+
+In the same checkout, moved to c64bc04 (files under ``eco/`` only), ``make eco NUM_CORES=8`` and
+``make eco-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran the ECO again from the same frozen
+database:
+
+.. code-block:: text
+
+   [INFO FLW-0977] held route: 58357 nets keep their wires as fixed; 1195 nets without wires.
+   [INFO DRT-0199]   Number of violations = 1794 / 108 / 62 / 31 / 31 / 25 / 25
+   [INFO FLW-0973] held route, round 1: 1178 nets routed, 0 of them kept nets whose wires the router changed, 25 violations.
+   [INFO FLW-0975] held route: the 44 nets that the violations name lose their wires.
+   [INFO DRT-0199]   Number of violations = 283 / 6 / 2 / 0
+   [INFO FLW-0973] held route, round 2: 44 nets routed, 0 of them kept nets whose wires the router changed, 0 violations.
+
+Around fixed wires, the router's iterations 0 and 1 take ten minutes each whatever the number of
+nets (they visit the whole die), against about one minute with special wires, so each round costs
+some 25 minutes; the route step took 65 minutes.
+The post-route step then ran one round:
+
+.. code-block:: text
+
+   [INFO FLW-0951] routed repair: 7 cells new, resized or moved; 14 nets changed, 7 of them lose their wires.
+   [INFO FLW-0964] after the incremental global route: 68 signal nets without wires.
+   [INFO DRT-0199]   Number of violations = 376 / 16 / 2 / 0
+   [INFO FLW-0973] held route, round 1: 68 nets routed, 0 of them kept nets whose wires the router changed, 0 violations.
+
+No kept wire changed in any round. ``make eco-signoff`` gave ``SIGNOFF FAIL cessnock_rrd_eco (not
+signed off): 27 passed; failed: routing, goals``: the DRC in its 39 windows passed, and the
+routing check found one violation, ``Corner Spacing/M2: _35712_ and net6592 at 33.147 74.349 um``,
+between ``net6592``, routed in the first round, and the kept wire of ``_35712_``, which the
+router had not counted. ``goals`` failed only on the pending row: every goal held, with 1,247 nets
+rerouted. Setup was +18.2 ps at SS and hold +11.8 ps at FF, and every own check passed.
+
+Route fix and sign-off at 3716c6b
+=================================
+
+The last violation is mended by a step of its own on the filled database, ``make eco-route-fix``
+(``eco/route_fix.tcl``): the nets listed in ``eco/route_fix_nets.txt``, written by hand from that
+routing check's violations file, lose their wires and are routed again by ``eco_route_held``,
+every other wire held. Both nets of the violation are listed, so that the router routes them
+against each other and not one against a fixed wire. ``make eco`` runs it between the post-route
+step and the final one. In the same checkout, moved to 3716c6b, ``make eco-route-fix NUM_CORES=8``,
+``make eco-final`` and ``make eco-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran on the filled
+database of the c64bc04 run:
+
+.. code-block:: text
+
+   [INFO FLW-0979] route fix: 2 nets lose their wires.
+   [INFO DRT-0199]   Number of violations = 16 / 0
+   [INFO FLW-0973] held route, round 1: 2 nets routed, 0 of them kept nets whose wires the router changed, 0 violations.
+   [INFO FLW-0964] after the route fix: 0 signal nets without wires.
+
+Sign-off gave ``SIGNOFF FAIL cessnock_rrd_eco (not signed off): 28 passed; failed: goals``, in
+which ``routing`` and ``drc`` passed and every goal held, and ``goals`` failed only on the pending
+row of rerouted nets, which sign-off asked to be removed; it was removed at 1194802. Every own
+check passed: no banned instance of 257,852 in the DEF, the eight macros unchanged, the floorplan
+check with an SLVT share of 2.6% of 59,044 cells, the stub bus at two flops on all 513 bits, and
+the scan shift through all 16 chains. ``--record`` wrote the ECO's rows of ``runs/signoff.csv``.
+The summary and the change count are in ``runs/excerpts/`` (``eco_minimal_*_3716c6b.txt``).
+
+.. code-block:: text
+
+   figures: cell_area_um2=8898.1 wire_length_um=3.8744e+05 power_mw=93.946 setup_slack_ns=0.017826 hold_slack_ns=0.011833
+   frozen: cells_added 261, cells_removed 0, cells_resized 2658, cells_moved 147, nets_rerouted 1248
+
+Run times (dates of the stage logs), eight threads: ``eco-swap`` 2 minutes, ``eco-route`` 66
+(two rounds of about 25 minutes and their set-up), ``eco-post-route`` 26, ``eco-route-fix`` 25,
+``eco-final`` 2, and sign-off with the own checks 16.
+
+``scripts/eco_changes.py`` on the start and final DEFs:
+
+.. code-block:: text
+
+   cells (fill, decap and taps left out): 58791 at the start, 59052 after the ECO
+   added: 261 (254 INV, 6 BUF, 1 HB4)
+   removed: 0
+   same cell in another Vt: 2404
+   resized (same function, other drive): 0
+   other function (split gates): 254
+   moved: 147
+   nets: 59298 at the start, 59559 after; 261 new, 0 removed
+   kept nets: 58310 with their wires unchanged, 988 rewired
+
+The 988 rewired kept nets are those that the ECO unrouted on purpose: the 924 of the swaps, the
+kept nets among the 44 of the second round and the 68 of the post-route step, and ``_35712_`` of
+the route fix; the DEF text and sign-off agree, 261 + 988 = 1,249 against sign-off's 1,248 (what
+differs in the text of the one net was not read). The router changed no kept wire in any round.
+
+Hold margin, with every kept wire held: ``scripts/hold_margin.py`` on the post-route step's FF
+slacks after repair and the FF slacks of the c64bc04 sign-off (the route fix changed two nets
+after it) gave, at 7,322 endpoints within 30 ps of the bar, session minus sign-off from -1.31 to
++1.62 ps (median 0.00), worst hold 11.89 ps in the session and 11.83 ps at sign-off: the 4 ps
+margin covers every compared endpoint. At 9200358 the largest difference was +7.55 ps, at a net
+that the post-route route had rewired around its violations.
+
+Goals
+-----
+
+Against the goals of ``signoff/cessnock_rrd_eco.toml``: 261 cells added (at most 263), 1,248 nets
+rerouted (at most 1,309), 8,898.1 um2 of cell area (at most 8,979.56) and 93.946 mW (at most
+93.9759, an estimate). The bound on rerouted nets was derived before the held route (above,
+Sign-off and goals) from the kit update's 1,178 nets, the 68 of the post-route repair at 9200358
+and 63 named around fixed wires; the run needed 44 in its second round and 2 in the route fix.
+
+
+Weaknesses and what was not run
+===============================
+
+- No single ``make signoff`` of 3716c6b from a fresh clone has run. The frozen design of the run
+  above was built and signed off in a fresh clone of ca29f5c; the ECO then ran in that checkout at
+  c8275e3, c64bc04 and 3716c6b, each changing only files under ``eco/``, and the last ECO started
+  from the filled database of the c64bc04 run rather than from ``make eco``'s first step.
+- ``eco/route_fix_nets.txt`` names two nets found by one sign-off run. The router's results repeat
+  at a fixed thread count, so ``make eco NUM_CORES=8`` should meet the same violation; at another
+  count the violation may fall elsewhere and the step then reroutes two nets that need it not.
+- The router's own count missed violations against held wires: one corner spacing against fixed
+  wires, 257 corner-spacing and end-of-line violations against special ones. No full-block check
+  of the router's rules runs in the flow, since the router's ``check_drc`` on the whole block was
+  killed at 46 GB; sign-off's routing check finds them.
+- Around fixed wires each round of the held route costs about 25 minutes, so the route steps take
+  longer than the open route of 9200358 did (66 and 26 minutes against 36 and 32, and 25 for the
+  route fix).
+- Setup at SS is +17.8 ps, below release 1.0's +21.0 ps (reason above, Against release 1.0).
+- The hold-margin comparison used the sign-off of the c64bc04 run, whose layout differs from the
+  signed-off one in the two nets of the route fix.

@@ -26,6 +26,9 @@ ECO, post-route run 2         final        +21.0       0        +12.8         0 
 block and ECO, b95715d        final        +21.0       0        +12.8         0         0          8,980        frozen design and ECO together
 minimal ECO, bacc841          final        +12.7       0        +11.4         0         0          8,898        minimal kit ECO (development)
 minimal ECO, 9200358          final        +17.6       0        +11.1         0         0          8,898        minimal kit ECO
+minimal ECO, c8275e3          final        +13.6       0        +11.4         0         58 (2)     8,898        minimal kit ECO, held wires
+minimal ECO, c64bc04          final        +18.2       0        +11.8         0         0          8,898        minimal kit ECO, held wires
+minimal ECO, 3716c6b          final        +17.8       0        +11.8         0         0          8,898        minimal kit ECO, release 1.1
 ============================  ===========  ==========  =======  ============  ========  =========  ===========  ==============================
 
 The routed row's figures are the whole sign-off's with extracted parasitics; its DRC count is the
@@ -50,7 +53,12 @@ run 2), with identical DEFs.
 The two minimal-ECO rows start from the frozen database of a fresh clone of 6301772 and keep the
 frozen wires. The development run's Vt swaps made the global router unroute 7,862 nets; the
 9200358 run swaps first, and its sign-off is open on the ECO's goal of 1,074 rerouted nets
-(1,655).
+(1,655). The c8275e3 row holds the kept wires as special wires while it routes the changed nets:
+1,255 nets rerouted, within the goal, but sign-off's routing check found 257 corner-spacing and
+end-of-line violations between new and held wires, and its DRC 58 corner-to-corner markers in the
+windows drawn (the DRC column's 2 classes), so that ECO is not signed off. The c64bc04 row holds
+them as fixed wires: one corner-spacing violation was left, which the 3716c6b row's route fix
+mended; that row is release 1.1, whose ECO rows stand in ``runs/signoff.csv``.
 
 The 4119995 row clocks the register files one buffer stage earlier and repairs hold into them with
 10 ps more margin; every check passed, and sign-off failed only on the stale pending row of the old

@@ -43,16 +43,17 @@ and recorded the same figures, with identical DEFs and netlists (`runs/end_to_en
 | mutants, coverage | every mutant caught; 90% lines and branches | 29 of 30 and 20 of 20; 100% and 100% | sign-off of c1b6fb2 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and every own check | sign-off of c1b6fb2 |
 | kit ECO (release 1.0) | every limit on the new extraction, no banned cell | SIGNOFF PASS, 29 checks: 2,641 banned instances to 0; setup +21.0 ps at SS, hold +12.8 ps at FF; SLVT 2.5% of 59,842 cells; IR 1.67% (estimate); 93.98 mW (estimate); DRC 0, LVS pass; outline, pins, macros and stub latency unchanged | ECO sign-off at 1583b35 (`runs/eco_frozen.rst`) |
-| minimal kit ECO (not released) | the same, and its own goals | SIGNOFF OPEN, 28 checks passed, goals open: 263 cells added (goal 263), 1,655 nets rerouted (goal now 1,309, `runs/eco_minimal.rst`); setup +17.6 ps at SS, hold +11.1 ps at FF; 8,898.3 um2, 93.94 mW (estimate); 57,885 nets keep their wires | ECO sign-off at 9200358 (`runs/eco_minimal.rst`) |
+| minimal kit ECO (release 1.1) | the same, and its own goals | SIGNOFF PASS, 30 checks with `--release`: 261 cells added (goal 263, 1 hold buffer), 1,248 nets rerouted (goal 1,309); setup +17.8 ps at SS, hold +11.8 ps at FF; 8,898.1 um2, 93.95 mW (estimate); 58,310 nets keep their wires | ECO sign-off at 3716c6b (`runs/eco_minimal.rst`) |
 
 Flat timing across a hierarchy does not apply, because the block is one flat level.
 
 Known weaknesses: the released ECO (release 1.0) repairs before routing, takes HB delay cells as
 wire buffers and repairs hold to the flow's 15 ps, so it adds 795 hold buffers at endpoints that
 passed sign-off with less than that, and it routes every net from its guides after DRT-1231 stops
-(`runs/eco_frozen.rst`). The minimal ECO that would replace it keeps the frozen wires of 57,885
-nets, adds 263 cells and explains and avoids the DRT-1231 stops, but sign-off counts 1,655 nets
-rerouted against its goal of 1,309, so it is not released (`runs/eco_minimal.rst`). In the frozen design,
+(`runs/eco_frozen.rst`). Release 1.1, the minimal ECO that replaces it, routes the changed nets
+in a session of their own with every kept wire held fixed; its last violation was mended by a step
+that names two nets written by hand from sign-off's routing check, and no single `make signoff`
+of it from a fresh clone has run (`runs/eco_minimal.rst`). In the frozen design,
 three track-store write-data inputs keep 9.8 to 13.0 ps of hold at FF, less than the 25 ps that
 the flow repairs the register files to on its estimates, against a typical-only 50 ps hold. One
 mutant survives, a constant bit of the layer store's write mask that no input at the ports can show
@@ -82,24 +83,18 @@ passed` and `SIGNOFF PASS cessnock_rrd_eco: 29 passed`, every own check passing,
 `runs/signoff.csv` unchanged by the recording. The frozen DEF and the ECO's DEF and netlist are
 identical to those of the two halves' build (`runs/end_to_end.rst`).
 
-The minimal kit ECO, which the scripts after release 1.0 build, is **open** on one goal of its
-own. On a fresh clone of commit 6301772, `make final NUM_CORES=8` built the frozen design and
-`signoff run` gave `SIGNOFF PASS cessnock_rrd: 29 passed` with the recorded figures. With the
-checkout moved to a347079, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` redid no frozen stage,
-gave `SIGNOFF PASS cessnock_rrd: 28 passed` with every own check, ran the swaps and the route of
-the changed nets, and stopped in the post-route repair (a crash of the global router's callback).
-At 9200358, `make eco-post-route`, `make eco-final` and `make eco-signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` continued from the routed ECO and gave `SIGNOFF OPEN cessnock_rrd_eco: 28
-passed; open: goals`, with every own check passing. It adds 263 cells (3 hold buffers), keeps the
-wires of 57,885 nets, and gives +17.6 ps of setup at SS, +11.1 ps of hold at FF, 8,898.3 um2 and
-93.94 mW (estimate); sign-off counts 1,655 nets rerouted, against a goal first set at 1,074 and
-now derived as 1,309, which stands open in signoff/pending. `runs/signoff.csv` holds this run's
-ECO figures (`runs/eco_minimal.rst`). A later route that holds every kept wire fixed and releases
-only the nets in or near its violations was run in one `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` on a fresh clone of commit acb2b6d: the frozen design passed again
-(`SIGNOFF PASS cessnock_rrd: 28 passed`, every own check), and the ECO route stopped with DRT-1231
-in its last round, which released every kept net without unrouting the nets across gcell lines.
-That round now unroutes them; the change has not been run (`runs/eco_minimal.rst`).
+The minimal kit ECO, which the scripts after release 1.0 build, is **signed off** and made release 1.1. On a fresh clone
+of commit ca29f5c, with nothing built before it, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
+rebuilt the frozen design and gave `SIGNOFF PASS cessnock_rrd: 28 passed` with every own check
+passing (scan shift through all 16 chains, the reset X-check, 50,383 cells and the stub latency,
+the floorplan check with 6.7% SLVT of 58,783 cells). The ECO then ran in the same checkout, moved
+along commits that change only files under `eco/`, from that frozen database: at c8275e3 the
+changed nets were routed with the kept wires held as special wires (sign-off failed on 257
+corner-spacing and end-of-line violations that the router had not counted), at c64bc04 with them
+held as fixed wires (one such violation left), and at 3716c6b `make eco-route-fix`, `make
+eco-final` and `make eco-signoff NUM_CORES=8 SIGNOFF_ARGS=--record` routed the two nets of that
+violation again and gave `SIGNOFF FAIL cessnock_rrd_eco: 28 passed; failed: goals`, every own check passing, whose only failure was the pending row on rerouted nets, which sign-off asked to be removed; with the row removed (1194802), `signoff run --release` gave `SIGNOFF PASS cessnock_rrd_eco: 30 passed`. It adds 261 cells (1 hold buffer), reroutes 1,248 nets against its goal of 1,309 while 58,310 kept nets keep their wires, and gives +17.8 ps of setup at SS, +11.8 ps of hold at FF, 8,898.1 um2 and 93.95 mW (estimate); `runs/signoff.csv` holds its ECO figures. No single `make signoff` of 3716c6b from a fresh
+clone has run (`runs/eco_minimal.rst`).
 
 The RTL is frozen at commit 6aa2e53 (`WINDOW_DEPTH` 28). SRAM timing and power rest on the kit's
 typical-only Liberty, so every figure through an SRAM is an estimate.
@@ -117,10 +112,14 @@ of `doc/views.rst`. In the clean checkout of b95715d whose single `make signoff`
 both with release true, nothing open and the recorded figures matched
 (`runs/excerpts/release_b95715d.txt`).
 
-Release 1.1, the minimal ECO, is not made: its goal on rerouted nets is open, so `signoff run
---release` cannot pass, and release 1.0's ECO stays the released layout. Commits after 1ce6614
-change the ECO scripts, so a checkout of them builds the minimal ECO, not release 1.0's; rebuild
-release 1.0 from commit 1ce6614.
+Release 1.1, the minimal kit ECO, is commit 1194802. In the checkout of the minimal ECO's sign-off
+run (above), at that commit, `make -j2 release NUM_CORES=7` gave `SIGNOFF PASS cessnock_rrd: 29
+passed` and `SIGNOFF PASS cessnock_rrd_eco: 30 passed`, with nothing open and the recorded figures
+matched (`runs/excerpts/release_1194802.txt`), and `make -j3 views` and `make check-views` built
+and checked its hand-off views (`doc/views.rst`). The runs behind it are the frozen design's
+sign-off in the fresh clone of ca29f5c and the ECO's sign-off at 3716c6b (`runs/eco_minimal.rst`).
+No single `make signoff` of the release commit from a fresh clone has run. Release 1.0 (commit
+1ce6614) stays as recorded; rebuild it from that commit.
 
 ## Tools
 
