@@ -59,9 +59,11 @@ export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply.tcl
 
 # clock tree
-# clk is one tree of BUFx12 with the register files hung on its leaves after it is built, and the
-# clock gates below it. hclk gets a tree of its own. Timing is repaired once the port budgets
-# follow the tree.
+# clk is one tree of BUFx12 with the clock gates below it. Once it is built, each register file
+# clock pin gets its own copy of the nearest leaf buffer, driven from the net one level above that
+# leaf, so the register files are clocked one BUFx12 stage ahead of the flops around them
+# (flow/clock.tcl). hclk gets a tree of its own. Timing is repaired once the port budgets follow
+# the tree.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
