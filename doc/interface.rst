@@ -401,10 +401,11 @@ the road mix with counts (2,2,1,1,1,1) takes three beats for four. The ranker an
 take one candidate per cycle for any mix of road lengths, unless the track store is full. An
 event whose last road has no combinations can cost one cycle in each of them for its close.
 
-At most 16 roads can be between the road header and the ranker, because a road's descriptor is
-held from its header until the ranker starts on it. With roads of *N* combinations at one
-combination per cycle, the rate therefore holds while the fitter's latency stays below about
-16 *N* cycles, less the few cycles of the block's own pipeline (an estimate).
+At most 18 roads can be between the road header and the ranker's current road: 16 descriptors
+in the descriptor queue, and the ranker's next and current roads. One more header can wait in
+the input buffer. With roads of *N* combinations at one combination per cycle, the rate
+therefore holds while the fitter's latency stays below about 17 *N* cycles, less the few cycles
+of the block's own pipeline (an estimate).
 
 Stub bus
 ========
@@ -472,7 +473,7 @@ selects.
      - ROADS
      - RO
      - 0
-     - road headers taken
+     - road headers taken by road ingest from its input buffer
    * - 0x1C
      - COMBINATIONS
      - RO
@@ -494,7 +495,8 @@ selects.
      - 0
      - dropped survivors plus window entries made not live by a better survivor
 
-Unused bits read 0, and writes to them are ignored. The reset value is the value after
+Unused bits read 0, and writes to them are ignored, except that a write to THRESHOLD is checked
+on all 32 bits. The reset value is the value after
 ``hresetn``. CONTROL, CUT and THRESHOLD are the settings, and they keep their values through a
 ``clk`` reset.
 
@@ -504,6 +506,10 @@ dropped survivor and one for every entry that an accepted survivor makes not liv
 without a track counts nowhere. The format error is set by a malformed road header and the
 framing error by a mismatched candidate. Both are sticky and cleared only by a ``clk`` reset,
 since STATUS is read-only.
+
+While every road slot is in use or the descriptor queue is full, up to two headers can wait in
+the input buffer. They count in ROADS, set STATUS[2] and take the missing-layer enable only when
+they leave it.
 
 STATUS[0] reads 1 while the ``clk`` domain is in reset, one ``clk`` cycle and two ``hclk``
 cycles late. STATUS[2] and STATUS[3] pass through the same two-flop synchronizer, so they read the
@@ -543,7 +549,9 @@ second cycle of an ERROR included.
 
 ``ahb_hrdata`` is a flop loaded at the end of the address phase with the register's value as it
 stands after that edge. A read directly after a write therefore returns the written value, and
-a STATUS read directly after a setting or SNAPSHOT write already shows STATUS[1] or STATUS[4].
+a STATUS read directly after a setting or SNAPSHOT write already shows STATUS[1] or STATUS[4],
+except that STATUS[4] reads 0 after a SNAPSHOT write that completes in its own cycle, during a
+``clk`` reset or merged with a pending snapshot that loads in that cycle.
 ``ahb_hrdata`` is 0 in the data phase of a write or an ERROR, and has no meaning outside a data
 phase.
 
@@ -594,7 +602,8 @@ Each unit takes its setting at its own event boundary and holds it for the event
 =====================  ==================  ==========================================
 setting                unit                taken at
 =====================  ==================  ==========================================
-missing-layer enable   road ingest         the first road header of an event
+missing-layer enable   road ingest         the first road header of an event, when ingest
+                                           takes it from its input buffer
 cut                    ranker              the first candidate of an event
 threshold              duplicate remover   the first survivor or close of an event
 =====================  ==================  ==========================================
@@ -618,9 +627,12 @@ counters in one cycle into a held set and acknowledges, and the ``hclk`` side lo
 into ROADS to REMOVED and clears STATUS[4]. The five values therefore belong to one ``clk``
 cycle, which lies within two ``hclk`` cycles after the data phase of the write: the request
 flop, the two-flop synchronizer and the one-cycle copy. Each counter follows its events by up to four ``clk``
-cycles, so a snapshot is exact when the streams have been idle for at least eight ``clk`` cycles.
+cycles, so a snapshot is exact when no stream has transferred a word for at least eight ``clk``
+cycles, except for headers still waiting in the input buffer.
 A SNAPSHOT write while STATUS[4] is 1 is answered with OKAY and merged with the pending one, so a
 single set is loaded, which may have been taken before the second write.
+
+Figures given in cycles of the other clock assume the rated 801.6 MHz and 200 MHz.
 
 While the ``clk`` domain is in reset, and after it until the ``clk`` side has seen both
 requests low, a snapshot completes with zeros without waiting.
@@ -659,8 +671,8 @@ asserted alone.
        zeros
      - back to 0
    * - STATUS
-     - [0] reads 1 during the reset, [1] reads 1 until the reload is done, and [2] and [3] read
-       0 after it
+     - [0] reads 1 during the reset, [1] reads 1 from the reset, with the lag of [0], until the
+       reload is done, and [2] and [3] read 0 after it
      - [4] back to 0, [1] reads 1 until the defaults are sent, and [0], [2] and [3] follow
        ``clk``
    * - stub pipeline
@@ -677,8 +689,8 @@ Setting writes are stored, marked for sending and complete with OKAY. Reads retu
 values. A SNAPSHOT write completes at once and loads zeros, and a snapshot pending when the reset
 arrives is abandoned and loads zeros.
 
-When the ``clk`` domain leaves reset it raises a reload request and keeps ``road_ready`` at 0 until
-a full set has arrived. It ignores the requests from ``hclk`` until it has seen both low once, so
+From a ``clk`` reset it raises a reload request and keeps ``road_ready`` at 0 until a full set has
+arrived. It ignores the requests from ``hclk`` until it has seen both low once, so
 a request raised before the reset, whose held word may be older than the registers, is never
 taken. The ``hclk`` side withdraws its requests while it sees the ``clk`` side blocked in this
 way, waits for the acknowledge to fall, and then sends the current registers. Traffic therefore
@@ -712,6 +724,8 @@ Where two requests can meet on one address, resource or cycle, the outcome is th
        survivor FIFO fills, and ``fit_in_ready`` falls when it cannot take a whole road's list,
        and the fitter and the enumerator stall in turn. At least 128 - ``WINDOW_DEPTH`` of the
        slots are eligible, so the output drains whenever ``trk_ready`` is high. Nothing is lost.
+       While ``trk_ready`` is low, up to 131 accepted tracks wait: 128 in the store and three
+       read into the track output.
    * - equal chi-square in the window
      - the existing track stays and the survivor is dropped.
    * - equal chi-square in the ranker
@@ -756,3 +770,6 @@ The block relies on these properties of its surroundings:
      - the ranker counts candidates against the descriptor
    * - the road source sends exactly 1 + ceil(*T* / 4) beats for each road
      - the road stream has no other framing
+
+Either clock may start first. STATUS, the counter registers and snapshots are defined only after
+the ``clk`` domain has been reset with ``clk`` running.

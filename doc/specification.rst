@@ -137,8 +137,8 @@ of 40 bits in flops (``u_road_ingest.u_descriptor_queue``), and it has no instan
 Every road, including one that yields no combination, pushes one descriptor into it two cycles
 after its header. The descriptor carries the road's identity and its number of combinations past
 the fitter to the ranker, which takes exactly that many candidates for it. A descriptor stays in
-the queue until the ranker starts on its road, and the queue's credits are counted at the
-header, so at most 16 roads lie between ingest and the ranker.
+the queue until the ranker loads it into its next register, so at most 18 roads lie between
+ingest and the ranker's current road.
 
 Fitter link
 -----------
@@ -495,9 +495,10 @@ pins and the band. The layer-store columns fill the height between the bands. Th
 every signal pin on their left edge in M4, and their supply pins are horizontal M4 stripes across
 their width. The west column stands 4 um from the core edge and is mirrored about the vertical
 axis (``MY``). The east column is placed unrotated (``R0``) against the east end of the west
-third, so both columns face the channel. The track store is placed ``R0`` with its two macros 4 um
-apart around the middle of the core height, pins facing west. Rows stop 1 um short of every
-macro.
+third, so both columns face the channel. The track store is placed ``R0`` around the middle of the core
+height, pins facing west, with its two macros one pair of 1 um halos apart: the floorplan rounds
+their pitch up to whole rows and the macro placement snaps it to its grid, which leaves them
+2.016 um apart. Rows stop 1 um short of every macro.
 
 Pins on the north and south edges are placed on M5 and M7, and pins on the west and east edges on
 M4 and M6. Each interface has its own stretch of its edge, in bit order, so that wide buses stay
