@@ -148,8 +148,14 @@ Clocks
 
 The two clocks are asynchronous, and the chip needs no phase relation between them. Each path
 between them is synchronized or held stable by a handshake, and is bounded to one ``clk`` period
-without clock latency. ``clk`` drives one tree, with the clock pins of the eight register-file
-macros balanced to the flops, and ``hclk`` has a separate small tree in the east.
+without clock latency. ``clk`` drives one tree of ``BUFx12``. The clock pins of the eight
+register-file macros each have their own copy of the nearest leaf buffer, driven from the net one
+level above that leaf, so they are clocked one buffer stage ahead of the flops around them: a leaf
+stage takes 26 to 38 ps at SS and 15 to 22 ps at FF, and the macro clock pins arrive 18 to 43 ps
+at SS and 10 to 29 ps at FF before the neighbouring flops (the frozen layout, timed with the
+inputs of its sign-off at commit bdc2767; estimates, since the macros' Liberty is typical only). The early clock keeps the
+register files' 50 ps hold time on write data that comes mostly from gated flops, whose branches
+the tree builder places about 35 ps early at FF. ``hclk`` has a separate small tree in the east.
 
 Resets
 ======

@@ -382,8 +382,18 @@ The two clocks are asynchronous. The modes are ``func`` (``test_mode`` and ``sca
 hold at SS and FF, with 5% OCV on cells and nets and 10% on the macros, whose Liberty is typical
 only.
 
-``clk`` enters at the middle of the south edge and is built as one tree, with the read and
-write clock pins of the eight macros balanced to the flops. ``hclk`` enters on the east edge and
+``clk`` enters at the middle of the south edge and is built as one tree of ``BUFx12``. Once it
+is built, each read and write clock pin of the eight macros gets its own copy of the nearest leaf
+buffer, driven from the net one level above that leaf, so the register files are clocked one
+``BUFx12`` stage ahead of the flops around them. This holds their write data, which comes mostly
+from gated flops whose branches the tree builder places about 35 ps early at FF, clear of the
+register files' 50 ps hold time. On the frozen layout, timed with the Liberty, extraction and
+constraints of sign-off's own timing runs in the clean checkout of commit bdc2767
+(``make macro-clock``, ``runs/excerpts/macro_clock_ss_bdc2767.txt`` and
+``runs/excerpts/macro_clock_ff_bdc2767.txt``), a leaf stage takes 26 to 38 ps at SS and 15 to 22 ps
+at FF, and the macro clock pins arrive 18 to 43 ps at SS and 10 to 29 ps at FF before the flops
+on the leaves next to their own buffers. The register files' Liberty is typical only, so their
+pin loads in these figures are estimates. ``hclk`` enters on the east edge and
 has its own small tree in the east. Every clock gate is an ``rrd_clock_gate``, a wrapper around
 the kit's ``ICGx1_ASAP7_75t_R`` whose test enable is ``scan_en``. There are 44 at depth 28: one
 for each of the 29 window entries, one for the remover's input register and one for each of its

@@ -140,6 +140,7 @@ Python 3.
 | `make eco`, `make eco-signoff` | the minimal kit-update ECO on the frozen routed database (`eco-swap`, `eco-route`, `eco-post-route`, `eco-final`), and its sign-off with `signoff/cessnock_rrd_eco.toml` and the own checks on it (banned cells, macros, SLVT share, stub latency, scan shift) |
 | `make scan-shift`, `make reset-xcheck`, `make check-targets` | the project's own scan shift simulation, four-state reset simulation, and cell count and stub latency check |
 | `make macro-hold` | the worst hold endpoints at the register-file inputs on sign-off's own FF timing, with clock arrivals |
+| `make macro-clock` | how far ahead of the neighbouring flops each register-file clock pin is clocked, on sign-off's own timing inputs of one corner (`MACRO_CLOCK_CORNER=SS` or `FF`) |
 | `make picture` | the layout picture from the final GDS |
 | `make -C flow/remover_study DEPTH=32` | the placed study of the remover loop at one depth |
 
