@@ -597,13 +597,17 @@ and 63 named around fixed wires; the run needed 44 in its second round and 2 in 
 Weaknesses and what was not run
 ===============================
 
-- No single ``make signoff`` of 3716c6b from a fresh clone has run. The frozen design of the run
-  above was built and signed off in a fresh clone of ca29f5c; the ECO then ran in that checkout at
-  c8275e3, c64bc04 and 3716c6b, each changing only files under ``eco/``, and the last ECO started
-  from the filled database of the c64bc04 run rather than from ``make eco``'s first step.
+- The run above was not one ``make signoff``: the frozen design was built and signed off in a
+  fresh clone of ca29f5c; the ECO then ran in that checkout at c8275e3, c64bc04 and 3716c6b, each
+  changing only files under ``eco/``, and the last ECO started from the filled database of the
+  c64bc04 run. One ``make signoff`` of a fresh clone of bdc2767, whose design inputs are those of
+  3716c6b, later ran both from nothing with the same router counts and figures
+  (``runs/end_to_end.rst``).
 - ``eco/route_fix_nets.txt`` names two nets found by one sign-off run. The router's results repeat
-  at a fixed thread count, so ``make eco NUM_CORES=8`` should meet the same violation; at another
-  count the violation may fall elsewhere and the step then reroutes two nets that need it not.
+  at a fixed thread count: in the clean run of bdc2767, ``make eco NUM_CORES=8`` repeated the
+  router's counts of every round, and after the route fix of those two nets sign-off's routing
+  check was clean. At another count the violation may fall elsewhere and the step then reroutes
+  two nets that need it not.
 - The router's own count missed violations against held wires: one corner spacing against fixed
   wires, 257 corner-spacing and end-of-line violations against special ones. No full-block check
   of the router's rules runs in the flow, since the router's ``check_drc`` on the whole block was

@@ -76,3 +76,60 @@ Not run
 - DRC ran on the 39 of 192 windows that sign-off draws by default; other seeds were not run.
 - The route of kept wires with only the changed nets was not tried again; the ECO routes every
   signal net from its guides, as ``runs/eco_frozen.rst`` describes.
+
+Release 1.1 from one clean checkout
+===================================
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran on a fresh clone of commit bdc2767, with
+nothing built before it. Commit bdc2767 holds the design inputs of release 1.1 (commit 1194802):
+the commits between them change only documents, records and one comment in ``flow/config.mk``.
+The one run built the frozen design, signed it off with its own checks, ran the minimal kit ECO
+(``make eco``: swaps, held route, post-route repair, route fix, final) on that routed database,
+and signed the ECO off with its own checks. It ended with exit status 0 after 13,396 s
+(3 h 43 min).
+
+======================================  ===========  ==============================================
+part                                    time         result
+======================================  ===========  ==============================================
+synthesis to the filled GDS             62 min       detailed route 42 min, no violation
+``signoff run`` and own checks          18 min       ``SIGNOFF PASS cessnock_rrd: 27 passed``;
+                                                     scan shift, reset X-check, targets and
+                                                     floorplan: 0 failed
+``eco-swap``                            2 min        Vt swaps and split gates of the kit update
+``eco-route``                           77 min       1,178 nets in the held route: 25 violations
+                                                     after round 1 (51 min), 0 after round 2 on
+                                                     the 44 nets they named (26 min)
+``eco-post-route``                      26 min       7 cells, 14 nets changed; 68 nets routed
+                                                     again, 0 violations
+``eco-route-fix``                       24 min       the two listed nets routed again, 16 then 0
+                                                     violations
+``eco-final``                           2 min        final report, DEF, netlist and GDS
+``eco-signoff``                         12 min       ``SIGNOFF PASS cessnock_rrd_eco: 28 passed``;
+                                                     banned cells, macros, floorplan and SLVT
+                                                     share, stub latency, scan shift: 0 failed
+======================================  ===========  ==============================================
+
+The times are the dates of the stage logs in the run's build. The sign-off summaries of both
+levels are in ``runs/excerpts/end_to_end_bdc2767.txt``. The clone lay outside the project's
+workspace, so sign-off's lock check had no locked copy beside it and was not applicable in both
+runs; ``signoff lock`` in the project itself passes (8 locked files unchanged, no pending row).
+
+The router's violation counts after each iteration were those of the run that release 1.1
+records (1,794, 108, 62, 31, 31, 25, 25 in round 1; 283, 6, 2, 0 in round 2; 376, 16, 2, 0 after
+the post-route repair; 16, 0 in the route fix), and after the route fix of the net pair in
+``eco/route_fix_nets.txt`` sign-off's routing check was clean. ``--record`` left ``runs/signoff.csv`` unchanged: every
+figure of both levels equals the recorded one, among them setup +14.2 ps and hold +9.8 ps for the
+frozen design, and for the ECO setup +17.8 ps at SS, hold +11.8 ps at FF, 8,898.1 um2, 93.946 mW
+(an estimate) and 3.8744e+05 um of wire. Sign-off's frozen check counted 261 cells added, 0 removed,
+2,658 resized, 147 moved and 1,248 nets rerouted, with its goals met (at most 263 and 1,309).
+``scripts/eco_changes.py`` on the two DEFs printed the lines of
+``runs/excerpts/eco_minimal_changes_3716c6b.txt`` unchanged (58,310 kept nets with their wires
+unchanged, 988 rewired). The builds of the earlier runs were not kept, so the DEFs were not
+compared byte for byte.
+
+In the same checkout, after the run, with the checkout moved to commit 70a08d8 (documents and a
+report script only), ``make -j2 release NUM_CORES=7`` ran ``signoff run --release`` on both
+configurations in 14 minutes: ``SIGNOFF PASS cessnock_rrd: 28 passed`` and ``SIGNOFF PASS
+cessnock_rrd_eco: 29 passed``, each with release true, nothing open, lock not applicable (as
+above) and its record check passed (17 of 17 items; ``runs/excerpts/release_70a08d8.txt``,
+written by ``scripts/release_excerpt.py`` from the two reports).

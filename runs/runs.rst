@@ -29,6 +29,7 @@ minimal ECO, 9200358          final        +17.6       0        +11.1         0 
 minimal ECO, c8275e3          final        +13.6       0        +11.4         0         58 (2)     8,898        minimal kit ECO, held wires
 minimal ECO, c64bc04          final        +18.2       0        +11.8         0         0          8,898        minimal kit ECO, held wires
 minimal ECO, 3716c6b          final        +17.8       0        +11.8         0         0          8,898        minimal kit ECO, release 1.1
+block and min. ECO, bdc2767   final        +17.8       0        +11.8         0         0          8,898        release 1.1 in one clean run
 ============================  ===========  ==========  =======  ============  ========  =========  ===========  ==============================
 
 The routed row's figures are the whole sign-off's with extracted parasitics; its DRC count is the
@@ -58,7 +59,9 @@ frozen wires. The development run's Vt swaps made the global router unroute 7,86
 end-of-line violations between new and held wires, and its DRC 58 corner-to-corner markers in the
 windows drawn (the DRC column's 2 classes), so that ECO is not signed off. The c64bc04 row holds
 them as fixed wires: one corner-spacing violation was left, which the 3716c6b row's route fix
-mended; that row is release 1.1, whose ECO rows stand in ``runs/signoff.csv``.
+mended; that row is release 1.1, whose ECO rows stand in ``runs/signoff.csv``. The bdc2767 row
+is one ``make signoff`` on a fresh clone that rebuilt the frozen design and ran the minimal ECO on
+it, with the figures of the 3716c6b row (``runs/end_to_end.rst``).
 
 The 4119995 row clocks the register files one buffer stage earlier and repairs hold into them with
 10 ps more margin; every check passed, and sign-off failed only on the stale pending row of the old

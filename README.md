@@ -22,7 +22,10 @@ Figures of the frozen design are from `make signoff NUM_CORES=8 SIGNOFF_ARGS=--r
 fresh clone of commit c1b6fb2 (`runs/frozen_closure.rst`, `runs/signoff.csv`), and those of the
 kit ECO from its sign-off at commit 1583b35 (`runs/eco_frozen.rst`). One `make signoff
 NUM_CORES=8 SIGNOFF_ARGS=--record` on a fresh clone of commit b95715d then ran both from nothing
-and recorded the same figures, with identical DEFs and netlists (`runs/end_to_end.rst`).
+and recorded the same figures, with identical DEFs and netlists (`runs/end_to_end.rst`). The
+minimal kit ECO's figures are from its sign-off at 3716c6b, and one `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` on a fresh clone of commit bdc2767 ran the frozen design and the minimal ECO
+from nothing and recorded the same figures (`runs/end_to_end.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,7 +46,7 @@ and recorded the same figures, with identical DEFs and netlists (`runs/end_to_en
 | mutants, coverage | every mutant caught; 90% lines and branches | 29 of 30 and 20 of 20; 100% and 100% | sign-off of c1b6fb2 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and every own check | sign-off of c1b6fb2 |
 | kit ECO (release 1.0) | every limit on the new extraction, no banned cell | SIGNOFF PASS, 29 checks: 2,641 banned instances to 0; setup +21.0 ps at SS, hold +12.8 ps at FF; SLVT 2.5% of 59,842 cells; IR 1.67% (estimate); 93.98 mW (estimate); DRC 0, LVS pass; outline, pins, macros and stub latency unchanged | ECO sign-off at 1583b35 (`runs/eco_frozen.rst`) |
-| minimal kit ECO (release 1.1) | the same, and its own goals | SIGNOFF PASS, 30 checks with `--release`: 261 cells added (goal 263, 1 hold buffer), 1,248 nets rerouted (goal 1,309); setup +17.8 ps at SS, hold +11.8 ps at FF; 8,898.1 um2, 93.95 mW (estimate); 58,310 nets keep their wires | ECO sign-off at 3716c6b (`runs/eco_minimal.rst`) |
+| minimal kit ECO (release 1.1) | the same, and its own goals | SIGNOFF PASS, 30 checks with `--release`: 261 cells added (goal 263, 1 hold buffer), 1,248 nets rerouted (goal 1,309); setup +17.8 ps at SS, hold +11.8 ps at FF; 8,898.1 um2, 93.95 mW (estimate); 58,310 nets keep their wires | ECO sign-off at 3716c6b (`runs/eco_minimal.rst`); the same figures in one `make signoff` of a fresh clone of bdc2767 (`runs/end_to_end.rst`) |
 
 Flat timing across a hierarchy does not apply, because the block is one flat level.
 
@@ -52,8 +55,10 @@ wire buffers and repairs hold to the flow's 15 ps, so it adds 795 hold buffers a
 passed sign-off with less than that, and it routes every net from its guides after DRT-1231 stops
 (`runs/eco_frozen.rst`). Release 1.1, the minimal ECO that replaces it, routes the changed nets
 in a session of their own with every kept wire held fixed; its last violation was mended by a step
-that names two nets written by hand from sign-off's routing check, and no single `make signoff`
-of it from a fresh clone has run (`runs/eco_minimal.rst`). In the frozen design,
+that names two nets written by hand from sign-off's routing check; in the single `make signoff`
+of a fresh clone of bdc2767 at eight threads the router repeated its counts and the fix left the
+routing check clean, but at another thread count the violation may fall elsewhere
+(`runs/eco_minimal.rst`). In the frozen design,
 three track-store write-data inputs keep 9.8 to 13.0 ps of hold at FF, less than the 25 ps that
 the flow repairs the register files to on its estimates, against a typical-only 50 ps hold. One
 mutant survives, a constant bit of the layer store's write mask that no input at the ports can show
@@ -93,8 +98,17 @@ changed nets were routed with the kept wires held as special wires (sign-off fai
 corner-spacing and end-of-line violations that the router had not counted), at c64bc04 with them
 held as fixed wires (one such violation left), and at 3716c6b `make eco-route-fix`, `make
 eco-final` and `make eco-signoff NUM_CORES=8 SIGNOFF_ARGS=--record` routed the two nets of that
-violation again and gave `SIGNOFF FAIL cessnock_rrd_eco: 28 passed; failed: goals`, every own check passing, whose only failure was the pending row on rerouted nets, which sign-off asked to be removed; with the row removed (1194802), `signoff run --release` gave `SIGNOFF PASS cessnock_rrd_eco: 30 passed`. It adds 261 cells (1 hold buffer), reroutes 1,248 nets against its goal of 1,309 while 58,310 kept nets keep their wires, and gives +17.8 ps of setup at SS, +11.8 ps of hold at FF, 8,898.1 um2 and 93.95 mW (estimate); `runs/signoff.csv` holds its ECO figures. No single `make signoff` of 3716c6b from a fresh
-clone has run (`runs/eco_minimal.rst`).
+violation again and gave `SIGNOFF FAIL cessnock_rrd_eco: 28 passed; failed: goals`, every own check passing, whose only failure was the pending row on rerouted nets, which sign-off asked to be removed; with the row removed (1194802), `signoff run --release` gave `SIGNOFF PASS cessnock_rrd_eco: 30 passed`. It adds 261 cells (1 hold buffer), reroutes 1,248 nets against its goal of 1,309 while 58,310 kept nets keep their wires, and gives +17.8 ps of setup at SS, +11.8 ps of hold at FF, 8,898.1 um2 and 93.95 mW (estimate); `runs/signoff.csv` holds its ECO figures (`runs/eco_minimal.rst`).
+
+Release 1.1 in one run: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a fresh clone of
+commit bdc2767, whose design inputs are those of release 1.1, with nothing built before it,
+rebuilt the frozen design, signed it off, ran the minimal kit ECO on its routed database and signed
+that off, in 3 h 43 min: `SIGNOFF PASS cessnock_rrd: 27 passed` and `SIGNOFF PASS
+cessnock_rrd_eco: 28 passed`, every own check passing and `runs/signoff.csv` unchanged by the
+recording. Sign-off's lock check was not applicable there, since the clone had no locked copy
+beside it; `signoff lock` in the project passes. The router's counts in every round and the ECO's
+list of changes equal those of the 3716c6b run (`runs/end_to_end.rst`,
+`runs/excerpts/end_to_end_bdc2767.txt`).
 
 The RTL is frozen at commit 6aa2e53 (`WINDOW_DEPTH` 28). SRAM timing and power rest on the kit's
 typical-only Liberty, so every figure through an SRAM is an estimate.
@@ -118,8 +132,12 @@ passed` and `SIGNOFF PASS cessnock_rrd_eco: 30 passed`, with nothing open and th
 matched (`runs/excerpts/release_1194802.txt`), and `make -j3 views` and `make check-views` built
 and checked its hand-off views (`doc/views.rst`). The runs behind it are the frozen design's
 sign-off in the fresh clone of ca29f5c and the ECO's sign-off at 3716c6b (`runs/eco_minimal.rst`).
-No single `make signoff` of the release commit from a fresh clone has run. Release 1.0 (commit
-1ce6614) stays as recorded; rebuild it from that commit.
+In the fresh clone of bdc2767 whose single `make signoff` is recorded above, with the checkout
+moved to commit 70a08d8 (documents and a report script only), `make -j2 release NUM_CORES=7`
+gave `SIGNOFF PASS cessnock_rrd: 28 passed` and `SIGNOFF PASS cessnock_rrd_eco: 29 passed`, both
+with release true, nothing open and the recorded figures matched; lock was not applicable there
+(`runs/excerpts/release_70a08d8.txt`). Release 1.0 (commit 1ce6614) stays as recorded; rebuild
+it from that commit.
 
 ## Tools
 
