@@ -44,6 +44,10 @@ check-views`` printed 44 PASS lines and no FAIL. Its summary lines:
    TT: trk_data[0] from clk 331.9 ps; road_data[0] setup clk -34.3 ps, hold clk 101.2 ps
    FF: trk_data[0] from clk 258.4 ps; road_data[0] setup clk -40.0 ps, hold clk 89.7 ps
 
+In the fresh clone of commit bdc2767 whose single ``make signoff`` rebuilt the frozen design and
+the minimal ECO (the record of one clean checkout), ``make -j3 views`` and ``make check-views``
+ran again at commit 70a08d8 after that run: 44 PASS lines, no FAIL, and the same three lines.
+
 These differ from release 1.0's by 0.6 ps or less at the ports shown; the rest of this document
 describes views of either database. The timing models are written in a session for each corner (above, the
 ``make`` recipe), so the fast model carries the fast clock-to-output.

@@ -129,7 +129,11 @@ compared byte for byte.
 
 In the same checkout, after the run, with the checkout moved to commit 70a08d8 (documents and a
 report script only), ``make -j2 release NUM_CORES=7`` ran ``signoff run --release`` on both
-configurations in 14 minutes: ``SIGNOFF PASS cessnock_rrd: 28 passed`` and ``SIGNOFF PASS
+configurations in 12 minutes: ``SIGNOFF PASS cessnock_rrd: 28 passed`` and ``SIGNOFF PASS
 cessnock_rrd_eco: 29 passed``, each with release true, nothing open, lock not applicable (as
 above) and its record check passed (17 of 17 items; ``runs/excerpts/release_70a08d8.txt``,
 written by ``scripts/release_excerpt.py`` from the two reports).
+
+Then ``make -j3 views`` and ``make check-views`` rebuilt the hand-off views from the ECO database
+of this run in 3 minutes and passed: 44 PASS lines, no FAIL, and the summary lines of the minimal
+ECO's views in ``doc/views.rst`` unchanged.
