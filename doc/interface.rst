@@ -402,8 +402,8 @@ take one candidate per cycle for any mix of road lengths, unless the track store
 event whose last road has no combinations can cost one cycle in each of them for its close.
 
 At most 18 roads can be between the road header and the ranker's current road: 16 descriptors
-in the descriptor queue, and the ranker's next and current roads. One more header can wait in
-the input buffer. With roads of *N* combinations at one combination per cycle, the rate
+in the descriptor queue, and the ranker's next and current roads. Up to two more headers can
+wait in the input buffer. With roads of *N* combinations at one combination per cycle, the rate
 therefore holds while the fitter's latency stays below about 17 *N* cycles, less the few cycles
 of the block's own pipeline (an estimate).
 
